@@ -392,8 +392,12 @@ module npu_buffer_psum
     response_bank <= request_bank;
   end
 
+  // The psm router's ready depends on its link inputs in the same cycle, so the drain counter takes
+  // no credit from a pop (routed tile: setup -12.1 ps at SS from psm_w_in_tag to drain_word).
   npu_buffer_read_queue #(
-    .WIDTH (64)
+    .WIDTH      (64),
+    .DEPTH      (4),
+    .POP_CREDIT (1'b0)
   ) u_out_queue (
     .clk        (clk),
     .clear      (clear),

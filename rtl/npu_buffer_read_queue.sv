@@ -1,6 +1,12 @@
-// Three-entry queue behind an SRAM read port whose head entry is a register.
+// Queue behind an SRAM read port whose head entry is a register.
+//
+// POP_CREDIT = 1 lets a pop in this cycle free room for a read issued in the same cycle; the issue
+// then depends on the consumer's ready in one cycle. POP_CREDIT = 0 counts room from registers only,
+// so the read issue does not wait on the consumer; four entries then keep one read a cycle going.
 module npu_buffer_read_queue #(
-  parameter int unsigned WIDTH = 64
+  parameter int unsigned WIDTH = 64,
+  parameter int unsigned DEPTH = 3,
+  parameter bit          POP_CREDIT = 1'b1
 ) (
   input  logic             clk,
   input  logic             clear,
@@ -18,6 +24,8 @@ module npu_buffer_read_queue #(
   output logic             head_last,
   input  logic             pop
 );
+
+  localparam int unsigned COUNT_W = $clog2(DEPTH + 3);
 
   // READS IN FLIGHT
   logic request_valid;
@@ -41,19 +49,26 @@ module npu_buffer_read_queue #(
   end
 
   // ENTRIES
-  logic [2:0]       entry_valid;      // thermometer, entry 0 is the head
-  logic [WIDTH:0]   entry [3];        // {last, data}
-  logic [2:0]       shifted_valid;
-  logic [2:0]       push_here;
-  logic [1:0]       occupancy;
-  logic [2:0]       committed;
+  logic [DEPTH-1:0]   entry_valid;      // thermometer, entry 0 is the head
+  logic [WIDTH:0]     entry [DEPTH];    // {last, data}
+  logic [DEPTH-1:0]   shifted_valid;
+  logic [DEPTH-1:0]   push_here;
+  logic [COUNT_W-1:0] committed;
 
   // Every read in flight already owns an entry, so no read data is ever dropped.
-  assign occupancy = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(entry_valid[2]);
-  assign committed = 3'(occupancy) + 3'(request_valid) + 3'(response_valid) - 3'(pop);
-  assign can_issue = committed < 3'd3;
-  assign shifted_valid = pop ? {1'b0, entry_valid[2:1]} : entry_valid;
-  assign push_here = {3{response_valid}} & ~shifted_valid & {shifted_valid[1:0], 1'b1};
+  always_comb begin
+    committed = COUNT_W'(request_valid) + COUNT_W'(response_valid);
+    for (int i = 0; i < DEPTH; i++) begin
+      committed = committed + COUNT_W'(entry_valid[i]);
+    end
+    if (POP_CREDIT) begin
+      committed = committed - COUNT_W'(pop);
+    end
+  end
+
+  assign can_issue = committed < COUNT_W'(DEPTH);
+  assign shifted_valid = pop ? {1'b0, entry_valid[DEPTH-1:1]} : entry_valid;
+  assign push_here = {DEPTH{response_valid}} & ~shifted_valid & {shifted_valid[DEPTH-2:0], 1'b1};
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -64,10 +79,10 @@ module npu_buffer_read_queue #(
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < DEPTH; i++) begin
       if (push_here[i]) begin
         entry[i] <= {response_last, read_data};
-      end else if (pop && i < 2) begin
+      end else if (pop && i < DEPTH - 1) begin
         entry[i] <= entry[i+1];
       end
     end
