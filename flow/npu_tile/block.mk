@@ -97,10 +97,9 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-finish
 
-# The stream merge reads GDS_ALLOW_EMPTY as one regular expression, so the list in config.mk matches
-# no SRAM. It is given here, because config.mk's macro section is part of the synthesis stamp.
+# The SRAMs have no layout, so the merge leaves them as empty cells (GDS_ALLOW_EMPTY).
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
-	$(TILE_ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds
+	$(TILE_ORFS) do-gds
 
 $(TILE_BUILD)/final.odb: $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/synth.v
 	cp $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final.v

@@ -11,7 +11,8 @@ export DESIGN_NICKNAME = npu_tile
 TILE_MACROS = fakeram_256x64 fakeregfile_128x64 fakeram7_64x28
 export ADDITIONAL_LEFS = $(foreach macro,$(TILE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(TILE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+# The stream merge reads this as one regular expression.
+export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
 # LVT comes first, so flops, clock buffers and ties are LVT; the adder map is left out so that
@@ -57,8 +58,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Hold is repaired 10 ps past the limit, because flat timing reads hold inside a block a few
-# picoseconds worse than the block alone.
-export SETUP_SLACK_MARGIN = 0
+# picoseconds worse than the block alone. Setup is repaired 10 ps past it: the routed tile at a
+# margin of 0 missed seven psm outputs by up to 4.4 ps at sign-off.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
