@@ -12,4 +12,4 @@ help:
 include $(wildcard model/model.mk)
 include $(wildcard flow/npu_tile/block.mk)
 include $(wildcard flow/npu_top/block.mk)
-include $(wildcard tests/tests.mk)
+include $(sort $(wildcard tests/*.mk))
