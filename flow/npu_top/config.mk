@@ -65,6 +65,18 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW) $(PLL_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST) $(PLL_LIB_FAST)
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
-export SKIP_REPORT_METRICS = 0
+export SETUP_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# An H-tree by script from the array gate to the tiles, trees for the register taps, and a delay on
+# each tap that meets the tiles' registers.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_before.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_after.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ROUTING
+# Clock nets keep to M5 and above, as the trees' wire estimate assumes. M8 and M9 carry only the grid.
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
 export NUM_CORES ?= 4
