@@ -36,7 +36,7 @@
     "plusargs": ["+test=workload +core_period", "+test=modes +core_period", "+test=sparse +core_period",
                  "+test=buffered +core_period", "+test=unicast +core_period", "+test=stalls +seed=3 +core_period",
                  "+test=reset_core +seed=5 +core_period", "+test=reset_axi +seed=7 +core_period",
-                 "+test=axi +core_period"]
+                 "+test=axi +core_period", "+test=mode_change +core_period"]
   },
   "spec": "doc/interface.rst",
   "model": "model/npu_model.py",

@@ -298,6 +298,28 @@ def case_unicast(rng):
     return layers
 
 
+def case_mode_change(rng):
+    """A layer with BROADCAST act and wgt routers on all tiles, then a GROUP layer on tile 2 alone. A tile that kept
+    the first layer's modes would take the second layer's flits and never be drained."""
+    layers = []
+    x = int8(rng, (6, 6, 8))
+    w1 = sparse_int8(rng, (npu.PES, 3, 3, 8), 0.5)
+    w = np.concatenate([w1] * npu.TILES)
+    layer, pixels, places = pixel_broadcast("mode_change_broadcast", x, w, lg_m0=0, block_jobs=8, shift=9)
+    layer.wgt_mode = npu.WGT_BROADCAST
+    layer.wgt_route = npu.BROADCAST
+    layer.weights = {p: layer.weights[(0, p)] for p in range(npu.PES)}
+    layers.append((layer, x, w, pixels, places))
+
+    # More jobs than tile 0 can hold in its two banks under the first layer's settings.
+    x = int8(rng, (8, 8, 8))
+    w = sparse_int8(rng, (npu.PES * 2, 3, 3, 8), 0.5)
+    layer, pixels, places = pixel_broadcast("mode_change_group", x, w, lg_m0=1, block_jobs=12, shift=9, relu=True,
+                                            tile_mask=0x04, act_mode=npu.GROUP, ifm_mode=npu.GROUP, group_mask=0x04)
+    layers.append((layer, x, w, pixels, places))
+    return layers
+
+
 def small_layer(rng, name, lg_m0=0, density=0.5, relu=False):
     x = int8(rng, (6, 6, 8))
     w = sparse_int8(rng, (npu.TILES * npu.PES << lg_m0, 3, 3, 8), density)
@@ -322,6 +344,7 @@ CASE_BUILDERS = {
     "unicast": (case_unicast, 5),
     "small": (case_small, 6),
     "stalls": (case_stalls, 7),
+    "mode_change": (case_mode_change, 8),
 }
 
 

@@ -817,7 +817,7 @@ module npu_tb;
     power_up();
     case (test_name)
       "workload": test_workload();
-      "modes", "sparse", "unicast": test_layers(10, 10);
+      "modes", "sparse", "unicast", "mode_change": test_layers(10, 10);
       "buffered": test_layers(20, 30);
       "stalls": test_stalls();
       "reset_core": test_reset_core();
