@@ -8,6 +8,8 @@ module npu_tb;
   localparam logic [11:0] REG_ID = 12'h008;
   localparam logic [11:0] REG_CYCLES = 12'h00C;
   localparam logic [11:0] REG_PE_CFG = 12'h010;
+  localparam logic [11:0] REG_OUT_CFG = 12'h02C;
+  localparam logic [11:0] REG_BLOCKS = 12'h030;
   localparam logic [11:0] REG_TILE_MASK = 12'h034;
   localparam logic [31:0] ID_VALUE = 32'h4E50_5501;
   localparam logic [31:0] CTRL_START = 32'h1;
@@ -301,7 +303,9 @@ module npu_tb;
   int irq_pulses = 0;
   realtime axi_edge_ns = 0.0;
   realtime done_set_ns = 0.0;
+  longint axi_cycle = 0;
   always @(posedge s_axi_aclk) begin
+    axi_cycle++;
     if (irq) begin
       irq_pulses++;
       done_set_ns = axi_edge_ns;
@@ -378,6 +382,60 @@ module npu_tb;
     if ((data & mask) !== (expected & mask)) begin
       fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
     end
+  endtask
+
+  // Address and data offered some cycles apart, in either order. The pins of the first channel change once it is
+  // taken, so the register must be written from what was held.
+  task automatic axi_write_apart(input logic [11:0] address, input logic [31:0] data, input bit address_first,
+                                 input int gap);
+    bit taken;
+    if (address_first) begin
+      s_axi_awaddr = address;
+      s_axi_awvalid = 1'b1;
+    end else begin
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+    end
+    s_axi_bready = 1'b1;
+    do begin
+      @(posedge s_axi_aclk);
+      taken = address_first ? s_axi_awready : s_axi_wready;
+      #(DRIVE_DELAY);
+    end while (!taken);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_awaddr = ~address;
+    s_axi_wdata = ~data;
+    s_axi_wstrb = 4'h0;
+    for (int i = 0; i < gap; i++) begin
+      if (s_axi_bvalid) fail("BVALID with only one channel of a write taken");
+      if (address_first ? s_axi_awready : s_axi_wready) fail("a second address or data ready before the write ends");
+      if (!(address_first ? s_axi_wready : s_axi_awready)) fail("other channel not ready with half a write held");
+      axi_edge();
+    end
+
+    if (address_first) begin
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_awaddr = address;
+      s_axi_awvalid = 1'b1;
+    end
+    do begin
+      @(posedge s_axi_aclk);
+      taken = address_first ? s_axi_wready : s_axi_awready;
+      #(DRIVE_DELAY);
+    end while (!taken);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (!s_axi_bvalid) fail("BVALID not high in the cycle after the later handshake of a write");
+    if (s_axi_awready || s_axi_wready) fail("AWREADY or WREADY high before the B handshake");
+    @(posedge s_axi_aclk);
+    if (s_axi_bresp != 2'b00) fail($sformatf("write of %h answered %0d", address, s_axi_bresp));
+    #(DRIVE_DELAY);
+    s_axi_bready = 1'b0;
   endtask
 
   // LAYERS
@@ -694,6 +752,25 @@ module npu_tb;
     expect_read(REG_TILE_MASK, 32'h0000_00A5);
     axi_write(REG_TILE_MASK, 32'h0000_003C, 4'b0001);
     expect_read(REG_TILE_MASK, 32'h0000_003C);
+    axi_write(REG_CTRL, CTRL_IRQ_EN);
+    axi_write(REG_CTRL, 32'h0, 4'b1110);
+    expect_read(REG_CTRL, CTRL_IRQ_EN);
+    axi_write(REG_CTRL, CTRL_START, 4'b1110);
+    repeat (8) @(posedge s_axi_aclk);
+    expect_read(REG_STATUS, 32'h0, STATUS_BUSY | STATUS_DONE);
+    axi_write(REG_CTRL, 32'h0);
+    expect_read(REG_CTRL, 32'h0);
+
+    // address and data in either order
+    axi_write_apart(REG_TILE_MASK, 32'h0000_0096, 1'b1, 3);
+    expect_read(REG_TILE_MASK, 32'h0000_0096);
+    axi_write_apart(REG_PE_CFG, 32'h0001_0053, 1'b0, 2);
+    expect_read(REG_PE_CFG, 32'h0001_0053);
+    expect_read(REG_TILE_MASK, 32'h0000_0096);
+    axi_write_apart(REG_BLOCKS, 32'h0000_1234, 1'b1, 0);
+    expect_read(REG_BLOCKS, 32'h0000_1234);
+    axi_write_apart(REG_OUT_CFG, 32'h0000_0105, 1'b0, 0);
+    expect_read(REG_OUT_CFG, 32'h0000_0105);
 
     // read and write of one register in one cycle
     axi_write(REG_TILE_MASK, 32'h0000_0011);
@@ -773,6 +850,36 @@ module npu_tb;
     join
     if (address_taken_ns < leave_ns - 0.01) fail("START taken while the core is in reset");
     clear_done_until_irq(0);
+    check_test_mode_clocks();
+  endtask
+
+  // In test mode both forwarded clocks carry scan_clk, high in the first half of its period.
+  task automatic check_test_mode_clocks();
+    longint stream_edges;
+    longint axi_edges;
+    int mismatches = 0;
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    repeat (2) @(posedge scan_clk);
+    #2.5;
+    stream_edges = core_cycle;
+    axi_edges = axi_cycle;
+    for (int i = 0; i < 16; i++) begin
+      #5.0;
+      if (stream_clk !== 1'b0 || s_axi_aclk !== 1'b0) mismatches++;
+      @(posedge scan_clk);
+      #2.5;
+      if (stream_clk !== 1'b1 || s_axi_aclk !== 1'b1) mismatches++;
+    end
+    stream_edges = core_cycle - stream_edges;
+    axi_edges = axi_cycle - axi_edges;
+    $display("test mode: %0d stream_clk and %0d s_axi_aclk edges in 16 scan_clk periods", stream_edges, axi_edges);
+    if (mismatches != 0 || stream_edges != 16 || axi_edges != 16) begin
+      fail($sformatf("test mode: forwarded clocks differ from scan_clk in %0d of 32 samples, %0d and %0d edges",
+                     mismatches, stream_edges, axi_edges));
+    end
+    @(negedge scan_clk);
+    test_mode = 1'b0;
   endtask
 
   // Several layers back to back under output stalls; the next layer's words wait at the ports. The last round
