@@ -477,13 +477,18 @@ module npu_tb;
     return longint'($rtoi((to_ns - from_ns) / core_period_ns + 0.5));
   endfunction
 
-  task automatic run_layer(input int layer, input bit configure = 1'b1);
+  // With program_next the next layer's registers are written while this one runs, and it must keep its own.
+  task automatic run_layer(input int layer, input bit configure = 1'b1, input bit program_next = 1'b0);
     logic [31:0] cycles;
     realtime start_ns;
     if (configure) program_layer(layer);
     axi_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
     start_ns = address_taken_ns;
     expect_read(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_DONE);
+    if (program_next) begin
+      program_layer(layer + 1);
+      expect_read(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_DONE);
+    end
     wait_done(layer, 1'b1);
     axi_read(REG_CYCLES, cycles);
     if (cycles != core_edges(start_ns, done_set_ns)) begin
@@ -560,6 +565,12 @@ module npu_tb;
   task automatic test_layers(input int gap_pct, input int stalls);
     open_streams(gap_pct, stalls);
     for (int l = 0; l < layers; l++) run_layer(l);
+  endtask
+
+  task automatic test_layers_written_ahead(input int gap_pct, input int stalls);
+    open_streams(gap_pct, stalls);
+    program_layer(0);
+    for (int l = 0; l < layers; l++) run_layer(l, 1'b0, l + 1 < layers);
   endtask
 
   task automatic test_workload();
@@ -924,7 +935,8 @@ module npu_tb;
     power_up();
     case (test_name)
       "workload": test_workload();
-      "modes", "sparse", "unicast", "mode_change": test_layers(10, 10);
+      "modes", "sparse", "unicast": test_layers(10, 10);
+      "mode_change": test_layers_written_ahead(10, 10);
       "buffered": test_layers(20, 30);
       "stalls": test_stalls();
       "reset_core": test_reset_core();
