@@ -151,7 +151,9 @@ changes. V4 is open, and V5, V7 and V8 are open in part, as their rows say.
        so its fork blocks for good, tile 2 starves and the layer never sets DONE.
      - high
      - The plan's sequencer sends unit 9 with dest = 8'hFF, as the interface notes and the RTL do.
-     - Not yet run. No bench case runs a BROADCAST layer on all tiles followed by a GROUP layer on fewer
+     - Bench run ``mode_change`` at both levels: a BROADCAST layer on all tiles, then a GROUP layer on tile 2
+       with more jobs than tile 0's banks hold. It passes on the RTL and hits the watchdog on a copy whose
+       sequencer sends the router modes to TILE_MASK alone.
    * - V3
      - The router modes were sent last, and the mode write at column c comes at most one cycle before the first
        ACT flit is routed there. If the unit-9 flit waits two cycles in any tile, an ACT flit is routed under the
@@ -161,8 +163,8 @@ changes. V4 is open, and V5, V7 and V8 are open in part, as their rows say.
        so nothing holds the unit-9 flit back, and the ingresses open 16 cycles after the last CFG flit. The
        mode register stays, and a PE CFG still leaves the activation slots as they are, since with the modes
        written first no ACT flit of a layer reaches a tile outside it.
-     - Top unit bench ``top_control_tb`` checks the order of the four CFG flits. The bench case of V2 (a BROADCAST
-       layer on all tiles followed by a GROUP layer on fewer) is not yet written
+     - Top unit bench ``top_control_tb`` checks the order of the four CFG flits. Bench run ``mode_change``
+       changes the mode between two layers, on all tiles and then on one
    * - V4
      - ``stream_clk`` has no generated clock. The stream ports are timed against ``clk_core`` at the mean
        register arrival, but the SoC's edge reaches the ``stream_clk`` pin d later (about 20 to 40 ps at SS), so
