@@ -1,0 +1,287 @@
+set project [file normalize [file join [file dirname [info script]] ..]]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+# A run that can't finish stops here with a FAIL line and exit code 1.
+proc stop {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+proc mark {stage} {
+  set status [open /proc/self/status]
+  regexp {VmHWM:\s+(\d+)} [read $status] -> peak
+  close $status
+  puts [format "time %s %.0f s, peak %.1f GB" $stage [expr {[clock milliseconds] / 1000.0 - $::started}] [expr {$peak / 1e6}]]
+}
+set started [expr {[clock milliseconds] / 1000.0}]
+
+proc require_file {path} {
+  if {![file readable $path]} { stop "missing file $path" }
+  return $path
+}
+
+# Runs a command with its messages captured, and stops on any warning or error among them.
+proc quietly {what args} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $args} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} { stop "$what: $message" }
+  if {[regexp -line {^(Warning|Error).*$} $text line]} { stop "$what: $line" }
+}
+
+set corner [setting FLAT_CORNER SS]
+set mode [setting FLAT_MODE func]
+set top [setting FLAT_TOP npu_top]
+set tile [setting FLAT_TILE npu_tile]
+set top_netlist [setting FLAT_TOP_NETLIST $project/build/npu_top/final.v]
+set top_spef [setting FLAT_TOP_SPEF $project/build/npu_top/final.spef]
+set tile_netlist [setting FLAT_TILE_NETLIST $project/build/npu_tile/final.v]
+set tile_spef [setting FLAT_TILE_SPEF $project/build/npu_tile/final.spef]
+set sdc [setting FLAT_SDC $project/constraints/$top.$mode.sdc]
+set out [setting FLAT_OUT $project/build/flat_timing/$mode.$corner]
+set estimate [setting FLAT_TOP_ESTIMATE 0]
+set path_count [setting FLAT_PATH_COUNT 10]
+
+# Setup is checked at the slow corner, hold at both.
+switch -- $corner {
+  SS { set checks {setup hold}; set pll_view ss }
+  FF { set checks {hold}; set pll_view ff }
+  default { stop "FLAT_CORNER must be SS or FF, not $corner" }
+}
+if {$mode ni {func shift}} { stop "FLAT_MODE must be func or shift, not $mode" }
+file mkdir $out
+
+# LIBRARIES
+# The kit's lists for the three flavours that the flow maps to, the typical SRAM views and the PLL's own.
+set kit_lib [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
+foreach flavour {L R SL} {
+  foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SEQ_220123.lib SIMPLE_211120.lib.gz} {
+    lassign [split $group _] family suffix
+    read_liberty [require_file $kit_lib/asap7sc7p5t_${family}_${flavour}VT_${corner}_nldm_$suffix]
+  }
+}
+foreach sram {fakeram_256x64 fakeregfile_128x64 fakeram7_64x28} {
+  read_liberty [require_file $kit_lib/$sram.lib]
+}
+read_liberty [require_file $project/views/npu_pll_$pll_view.lib]
+
+# NETLISTS
+# The tile's netlist defines its module, so every tile instance is linked to gates. The tile's
+# Liberty abstract is never read.
+quietly "netlist $tile_netlist" read_verilog [require_file $tile_netlist]
+quietly "netlist $top_netlist" read_verilog [require_file $top_netlist]
+quietly "link $top" link_design -no_black_boxes $top
+
+set tiles [get_cells -filter "ref_name == $tile" *]
+if {![llength $tiles]} { stop "no instance of $tile in $top" }
+foreach instance $tiles {
+  if {![get_property $instance is_hierarchical]} { stop "[get_full_name $instance] is not linked to the netlist of $tile" }
+}
+set unlinked 0
+foreach instance [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+  if {[get_property $instance liberty_cell] eq ""} {
+    puts "unlinked [get_full_name $instance] ([get_property $instance ref_name])"
+    incr unlinked
+  }
+}
+if {$unlinked} { stop "$unlinked leaf instances have no Liberty cell" }
+mark link
+puts "linked $top with [llength $tiles] instances of $tile, [sta::network_leaf_instance_count] leaf instances"
+
+# PARASITICS
+# The top's SPEF comes first. Reading it makes a new network for each of its nets, which would drop
+# the part of a port net that a tile's SPEF had already added.
+if {$estimate} {
+  puts "NOTE top without parasitics (estimate)"
+} else {
+  quietly "SPEF $top_spef" read_spef [require_file $top_spef]
+}
+foreach instance $tiles {
+  quietly "SPEF $tile_spef for [get_full_name $instance]" read_spef -path [get_full_name $instance] [require_file $tile_spef]
+}
+
+mark parasitics
+
+# Every driver with a load must be annotated in full. Without the top's SPEF, the top's nets and the
+# tile nets that leave through a tile port are excused.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set report [open $out/annotation.rpt w]
+puts $report $annotation
+close $report
+
+set tile_names [lmap instance $tiles {get_full_name $instance}]
+
+# The tile instance that holds a pin, or top.
+proc owner {name} {
+  set first [lindex [split $name /] 0]
+  if {[string first / $name] > 0 && $first in $::tile_names} { return $first }
+  return top
+}
+
+set missing [dict create tile 0 top 0 excused 0]
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+    set section [expr {$partial eq "" ? "none" : "partial"}]
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    # A pin without a net (a tree's dummy load) reads as NULL.
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} continue
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net ""
+  } else {
+    stop "annotation report names $name, which is no pin or port"
+  }
+  set level [expr {[owner $name] eq "top" ? "top" : "tile"}]
+  if {$estimate && ($level eq "top" || ($section eq "partial" && [llength [get_pins -quiet [get_full_name $net]]]))} {
+    dict incr missing excused
+    continue
+  }
+  if {[dict get $missing $level] < 20} { puts "unannotated $section $name" }
+  dict incr missing $level
+}
+puts "annotation: tile drivers missing [dict get $missing tile], top drivers missing [dict get $missing top], excused [dict get $missing excused]"
+if {[dict get $missing tile] || [dict get $missing top]} {
+  stop "parasitics annotate less than the netlist (tile [dict get $missing tile], top [dict get $missing top] drivers)"
+}
+
+mark annotation
+
+# CONSTRAINTS
+# SIGNOFF_MODE selects the SDC's sign-off case analysis, and a built tree makes it take its port
+# budgets from the propagated clocks.
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+quietly "SDC $sdc" read_sdc [require_file $sdc]
+set_propagated_clock [all_clocks]
+
+# The kit's SRAM views are typical only, so their delays carry 10% either way, as in the tile's
+# constraints, which are not read here.
+set srams [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x28}]
+set_timing_derate -cell_delay -early 0.90 $srams
+set_timing_derate -cell_delay -late 1.10 $srams
+
+mark constraints
+
+# Registers without a clock, loops and clocks that don't reach their sources leave paths unchecked.
+sta::redirect_string_begin
+check_setup -verbose -no_clock -loops -generated_clocks
+set unchecked [sta::redirect_string_end]
+set report [open $out/check_setup.rpt w]
+puts $report $unchecked
+close $report
+if {[string trim $unchecked] ne ""} {
+  puts [string range $unchecked 0 2000]
+  stop "check_setup: [lindex [split [string trim $unchecked] \n] 0]"
+}
+
+# Unconstrained endpoints are each level's own check, so they are counted here and not failed.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained [sta::redirect_string_end]
+set report [open $out/unconstrained.rpt w]
+puts $report $unconstrained
+close $report
+puts "unconstrained endpoints: [regexp -all -line {^  \S} $unconstrained]"
+
+# REPORTS
+proc nanoseconds {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} { return - }
+  return [format %.3f [expr {[sta::time_ui_sta $value] * 1e9}]]
+}
+
+set figures [open $out/figures.txt w]
+puts $figures "mode $mode"
+puts $figures "corner $corner"
+puts $figures "parasitics [expr {$estimate ? "estimate" : "extracted"}]"
+set misses 0
+# Setup stands for every late check (setup, recovery, clock gating and max_delay), hold for every early one.
+foreach check $checks {
+  set side [expr {$check eq "setup" ? "max" : "min"}]
+  set worst [nanoseconds [worst_slack -$side]]
+  set total [nanoseconds [total_negative_slack -$side]]
+  set failing [sta::endpoint_violation_count $side]
+  puts $figures "${check}_wns_ns $worst"
+  puts $figures "${check}_tns_ns $total"
+  puts $figures "${check}_failing $failing"
+
+  # Each endpoint is counted once, in the class of its worst path, which is where that path starts
+  # and ends. A class's better paths to an endpoint that another class owns are not counted.
+  set classes {inside_tile tile_to_tile tile_to_top top_to_tile top_only}
+  set ends [dict create]
+  foreach class $classes { dict set ends $class {} }
+  foreach pin [sta::endpoints] {
+    set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $side]
+    if {$path eq "NULL"} continue
+    set finish [get_full_name $pin]
+    set from [owner [get_full_name [[$path start_path] pin]]]
+    set to [owner $finish]
+    if {$from eq "top"} {
+      set class [expr {$to eq "top" ? "top_only" : "top_to_tile"}]
+    } elseif {$to eq "top"} {
+      set class tile_to_top
+    } else {
+      set class [expr {$from eq $to ? "inside_tile" : "tile_to_tile"}]
+    }
+    dict lappend ends $class [list [$path slack] $pin]
+  }
+
+  sta::redirect_file_begin $out/$check.rpt
+  puts "$check at $corner in $mode mode[expr {$estimate ? ", top without parasitics (estimate)" : ""}]\n"
+  puts [format "%-14s %10s %10s %8s %9s" class wns_ns tns_ns failing endpoints]
+  foreach class $classes {
+    dict set ends $class [lsort -real -index 0 [dict get $ends $class]]
+    set class_worst -
+    set class_total 0.0
+    set class_failing 0
+    foreach end [dict get $ends $class] {
+      set slack [lindex $end 0]
+      if {$class_worst eq "-"} { set class_worst [format %.3f [expr {$slack * 1e9}]] }
+      if {$slack >= 0} break
+      set class_total [expr {$class_total + $slack}]
+      incr class_failing
+    }
+    set class_total [format %.3f [expr {$class_total * 1e9}]]
+    puts [format "%-14s %10s %10s %8d %9d" $class $class_worst $class_total $class_failing [llength [dict get $ends $class]]]
+    puts $figures "${check}_${class}_wns_ns $class_worst"
+    puts $figures "${check}_${class}_tns_ns $class_total"
+    puts $figures "${check}_${class}_failing $class_failing"
+  }
+
+  foreach class $classes {
+    set worst_ends [lrange [dict get $ends $class] 0 [expr {$path_count - 1}]]
+    if {![llength $worst_ends]} continue
+    puts "\n[string toupper $class]"
+    report_checks -path_delay $side -to [lmap end $worst_ends {lindex $end 1}] -format end \
+      -group_path_count $path_count -endpoint_path_count 1
+  }
+  puts "\nWORST PATHS"
+  report_checks -path_delay $side -format end -group_path_count $path_count
+  puts "\nWORST PATH"
+  set worst_end [lindex [lsort -real -index 0 [concat {*}[dict values $ends]]] 0]
+  if {[llength $worst_end]} {
+    report_checks -path_delay $side -to [lindex $worst_end 1] -format full_clock_expanded \
+      -fields {slew cap input_pin fanout} -digits 1
+  }
+  sta::redirect_file_end
+
+  mark $check
+  set verdict [expr {$failing ? "FAIL" : "PASS"}]
+  if {$failing} { incr misses }
+  puts "$verdict $check $mode $corner wns $worst ns tns $total ns failing $failing[expr {$estimate ? " (top without parasitics, estimate)" : ""}]"
+}
+close $figures
+
+# A timing miss exits with 2, apart from a run that can't finish (1).
+if {$misses} { exit 2 }

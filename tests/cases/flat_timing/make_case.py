@@ -1,0 +1,127 @@
+import argparse
+import pathlib
+
+CONSTRAINTS = pathlib.Path(__file__).resolve().parent / "toy_top.sdc"
+
+# Leaf cells: name, inputs, outputs
+CELLS = {
+    "BUFx2_ASAP7_75t_R": (["A"], ["Y"]),
+    "BUFx4_ASAP7_75t_R": (["A"], ["Y"]),
+    "INVx1_ASAP7_75t_R": (["A"], ["Y"]),
+    "DFFHQNx1_ASAP7_75t_R": (["CLK", "D"], ["QN"]),
+}
+
+# TILE
+# An input register, a few gates and an output register, with buffered ports.
+TILE_PORTS = [("clk", "input"), ("link_in", "input"), ("link_out", "output")]
+TILE_INSTANCES = [
+    ("clock_buffer", "BUFx4_ASAP7_75t_R", {"A": "clk", "Y": "clock_leaf"}),
+    ("input_buffer", "BUFx2_ASAP7_75t_R", {"A": "link_in", "Y": "link_in_buffered"}),
+    ("first_stage", "DFFHQNx1_ASAP7_75t_R", {"CLK": "clock_leaf", "D": "link_in_buffered", "QN": "first_q"}),
+    ("invert_0", "INVx1_ASAP7_75t_R", {"A": "first_q", "Y": "chain_0"}),
+    ("invert_1", "INVx1_ASAP7_75t_R", {"A": "chain_0", "Y": "chain_1"}),
+    ("invert_2", "INVx1_ASAP7_75t_R", {"A": "chain_1", "Y": "chain_2"}),
+    ("second_stage", "DFFHQNx1_ASAP7_75t_R", {"CLK": "clock_leaf", "D": "chain_2", "QN": "second_q"}),
+    ("output_buffer", "BUFx2_ASAP7_75t_R", {"A": "second_q", "Y": "link_out"}),
+    ("clock_load", "INVx1_ASAP7_75t_R", {"A": "clock_leaf"}),
+]
+
+# TOP
+# A register on each port and two tiles in a row between them.
+TOP_PORTS = [("clk", "input"), ("data_in", "input"), ("data_out", "output")]
+TOP_INSTANCES = [
+    ("clock_root", "BUFx4_ASAP7_75t_R", {"A": "clk", "Y": "clock_trunk"}),
+    ("input_stage", "DFFHQNx1_ASAP7_75t_R", {"CLK": "clock_trunk", "D": "data_in", "QN": "injected"}),
+    ("u_tile_a", "toy_tile", {"clk": "clock_trunk", "link_in": "injected", "link_out": "link_ab"}),
+    ("u_tile_b", "toy_tile", {"clk": "clock_trunk", "link_in": "link_ab", "link_out": "link_out_b"}),
+    ("output_stage", "DFFHQNx1_ASAP7_75t_R", {"CLK": "clock_trunk", "D": "link_out_b", "QN": "data_out"}),
+]
+
+
+def verilog(module, ports, instances):
+    lines = [f"module {module} ({', '.join(name for name, _ in ports)});"]
+    lines += [f"  {direction} {name};" for name, direction in ports]
+    port_names = {name for name, _ in ports}
+    wires = sorted({net for _, _, pins in instances for net in pins.values()} - port_names)
+    lines += [f"  wire {net};" for net in wires]
+    for name, cell, pins in instances:
+        connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
+        lines.append(f"  {cell} {name} ({connections});")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def direction(cell, pin):
+    if cell in CELLS:
+        return "O" if pin in CELLS[cell][1] else "I"
+    return "O" if dict(TILE_PORTS)[pin] == "output" else "I"
+
+
+def spef(design, ports, instances):
+    port_direction = {name: ("I" if kind == "input" else "O") for name, kind in ports}
+    nets = {}
+    for name in port_direction:
+        nets.setdefault(name, []).append(("*P", name, port_direction[name]))
+    for name, cell, pins in instances:
+        for pin, net in pins.items():
+            nets.setdefault(net, []).append(("*I", f"{name}:{pin}", direction(cell, pin)))
+    lines = [
+        '*SPEF "ieee 1481-1999"', f'*DESIGN "{design}"', '*DATE "0"', '*VENDOR "CAPERS-NPU"',
+        '*PROGRAM "make_case.py"', '*VERSION "1"', '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"',
+        "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []", "*T_UNIT 1 NS", "*C_UNIT 1 FF",
+        "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", "",
+    ]
+    for net in sorted(nets):
+        nodes = nets[net]
+        # The driver is the output pin, or the input port on the port's side of the net.
+        driver = next(node for node in nodes if (node[0] == "*I") == (node[2] == "O"))
+        loads = [node for node in nodes if node is not driver]
+        lines.append(f"*D_NET {net} {0.4 * (len(loads) + 1):.3f}")
+        lines.append("*CONN")
+        lines += [f"{kind} {name} {sense}" for kind, name, sense in nodes]
+        lines.append("*CAP")
+        lines.append(f"1 {net}:1 0.4")
+        lines += [f"{index + 2} {load[1]} 0.4" for index, load in enumerate(loads)]
+        lines.append("*RES")
+        lines.append(f"1 {driver[1]} {net}:1 20")
+        lines += [f"{index + 2} {net}:1 {load[1]} 40" for index, load in enumerate(loads)]
+        lines.append("*END")
+        lines.append("")
+    return "\n".join(lines)
+
+
+def without_net(text, net):
+    blocks = text.split("\n\n")
+    kept = [block for block in blocks if not block.startswith(f"*D_NET {net} ")]
+    if len(kept) == len(blocks):
+        raise SystemExit(f"no net {net} to remove")
+    return "\n\n".join(kept)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", type=pathlib.Path)
+    folder = parser.parse_args().folder
+    folder.mkdir(parents=True, exist_ok=True)
+
+    tile_spef = spef("toy_tile", TILE_PORTS, TILE_INSTANCES)
+    top_spef = spef("toy_top", TOP_PORTS, TOP_INSTANCES)
+    files = {
+        "toy_tile.v": verilog("toy_tile", TILE_PORTS, TILE_INSTANCES),
+        "toy_top.v": verilog("toy_top", TOP_PORTS, TOP_INSTANCES),
+        "toy_tile.spef": tile_spef,
+        "toy_top.spef": top_spef,
+        # faulty copies
+        "tile_cut.spef": without_net(tile_spef, "chain_1"),
+        "tile_port_cut.spef": without_net(tile_spef, "link_out"),
+        "top_cut.spef": without_net(top_spef, "link_ab"),
+        "tile_renamed.spef": tile_spef.replace("chain_1", "chain_9"),
+        "toy_top_renamed.v": verilog("toy_top", TOP_PORTS, TOP_INSTANCES).replace("toy_tile u_tile_b", "toy_tail u_tile_b"),
+        "toy_top_bad.sdc": CONSTRAINTS.read_text() + "set_false_path -hold -from [get_ports data_inn]\n",
+    }
+    for name, text in files.items():
+        (folder / name).write_text(text)
+
+
+if __name__ == "__main__":
+    main()
