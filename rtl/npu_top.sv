@@ -375,37 +375,23 @@ module npu_top
 
   // MESH WIRING
   // Edge inputs are tied off and the credits of edge outputs stay unused, since no route leaves the array
-  // there. Column 0 west links go to the top: act and wgt injection, psm drain injection and egress.
+  // there. No router builds a north or south port, so those are tied off at every tile and the rows are
+  // not linked: row 0 lies south of row 1, and its south pins face the die edge. Column 0 west links go to
+  // the top: act and wgt injection, psm drain injection and egress.
   for (genvar net = 0; net < NETWORKS; net++) begin : g_net
     for (genvar row = 0; row < TILE_ROWS; row++) begin : g_row
       for (genvar col = 0; col < TILE_COLS; col++) begin : g_col
         localparam int unsigned T = row * TILE_COLS + col;
 
-        // north
-        if (row == 0) begin : g_north_edge
-          assign in_data[net][T][SIDE_NORTH] = '0;
-          assign in_tag[net][T][SIDE_NORTH] = '0;
-          assign in_valid[net][T][SIDE_NORTH] = 1'b0;
-          assign out_credit[net][T][SIDE_NORTH] = 1'b0;
-        end else begin : g_north_link
-          assign in_data[net][T][SIDE_NORTH] = out_data[net][T-TILE_COLS][SIDE_SOUTH];
-          assign in_tag[net][T][SIDE_NORTH] = out_tag[net][T-TILE_COLS][SIDE_SOUTH];
-          assign in_valid[net][T][SIDE_NORTH] = out_valid[net][T-TILE_COLS][SIDE_SOUTH];
-          assign out_credit[net][T][SIDE_NORTH] = in_credit[net][T-TILE_COLS][SIDE_SOUTH];
-        end
-
-        // south
-        if (row == TILE_ROWS - 1) begin : g_south_edge
-          assign in_data[net][T][SIDE_SOUTH] = '0;
-          assign in_tag[net][T][SIDE_SOUTH] = '0;
-          assign in_valid[net][T][SIDE_SOUTH] = 1'b0;
-          assign out_credit[net][T][SIDE_SOUTH] = 1'b0;
-        end else begin : g_south_link
-          assign in_data[net][T][SIDE_SOUTH] = out_data[net][T+TILE_COLS][SIDE_NORTH];
-          assign in_tag[net][T][SIDE_SOUTH] = out_tag[net][T+TILE_COLS][SIDE_NORTH];
-          assign in_valid[net][T][SIDE_SOUTH] = out_valid[net][T+TILE_COLS][SIDE_NORTH];
-          assign out_credit[net][T][SIDE_SOUTH] = in_credit[net][T+TILE_COLS][SIDE_NORTH];
-        end
+        // north and south
+        assign in_data[net][T][SIDE_NORTH] = '0;
+        assign in_tag[net][T][SIDE_NORTH] = '0;
+        assign in_valid[net][T][SIDE_NORTH] = 1'b0;
+        assign out_credit[net][T][SIDE_NORTH] = 1'b0;
+        assign in_data[net][T][SIDE_SOUTH] = '0;
+        assign in_tag[net][T][SIDE_SOUTH] = '0;
+        assign in_valid[net][T][SIDE_SOUTH] = 1'b0;
+        assign out_credit[net][T][SIDE_SOUTH] = 1'b0;
 
         // east
         if (col == TILE_COLS - 1) begin : g_east_edge
