@@ -89,3 +89,4 @@ if {$placed < [llength $root_cells]} {
   error "clock_root: placed $placed of [llength $root_cells] root cells"
 }
 puts "clock_root: [llength $root_cells] cells held beside CLKOUT: [lmap inst $root_cells { $inst getName }]"
+source $::env(TOP_FLOW_DIR)/channel_nets.tcl

@@ -17,6 +17,11 @@ export PLL_LIB_SLOW = $(PROJECT_ROOT)/views/npu_pll_ss.lib
 export PLL_LIB_FAST = $(PROJECT_ROOT)/views/npu_pll_ff.lib
 
 export ADDITIONAL_LEFS = $(TILE_LEF) $(PLL_LEF)
+export TILE_GDS ?= $(PROJECT_ROOT)/build/npu_tile/final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+# The PLL and the tiles' SRAMs have no layout, so the merge leaves them as empty cells. The merge reads
+# this as one regular expression.
+export GDS_ALLOW_EMPTY = npu_pll|fake.*
 export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) $(PLL_LIB_SLOW)
 
 # SYNTHESIS

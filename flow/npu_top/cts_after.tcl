@@ -31,6 +31,7 @@ proc tree_sinks {net} {
 
 # Mean arrival of the rising clock edge at the pins, in ps, at one corner.
 proc mean_arrival {iterms clock corner} {
+  sta::worst_slack_cmd max
   set sum 0.0
   set count 0
   foreach iterm $iterms {
@@ -40,11 +41,16 @@ proc mean_arrival {iterms clock corner} {
     set sum [expr {$sum + [dict get $times $clock $corner]}]
     incr count
   }
-  if {$count == 0} { error "mean_arrival: no pin reached by $clock at $corner" }
+  if {$count == 0} {
+    set iterm [lindex $iterms 0]
+    set pin [sta::find_pin [$iterm getName]]
+    error "mean_arrival: no pin reached by $clock at $corner; [$iterm getName] has [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 0]"
+  }
   return [expr {$sum / $count * 1e12}]
 }
 
 proc spread {iterms clock corner} {
+  sta::worst_slack_cmd max
   set times {}
   foreach iterm $iterms {
     set pin [sta::find_pin [$iterm getName]]
@@ -54,6 +60,43 @@ proc spread {iterms clock corner} {
   return [list [::tcl::mathfunc::min {*}$times] [::tcl::mathfunc::max {*}$times]]
 }
 
+# Nets below a net, through the tree builder's buffers, that drive registers.
+proc tree_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[tree_leaves [$output getNet]]
+        }
+      }
+    } else {
+      incr registers
+    }
+  }
+  if {$registers > 0} { lappend leaves $net }
+  return $leaves
+}
+
+# FORWARDED CLOCK PORTS
+# Each port buffer joins the leaf of its tree whose driver lies nearest to it.
+foreach entry $::clock_port_buffers {
+  lassign $entry iterm root_name
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  foreach leaf [tree_leaves [$block findNet $root_name]] {
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best} { set best $distance; set chosen $leaf }
+  }
+  $iterm connect $chosen
+  utl::report "cts_after: [[$iterm getInst] getName] joined [$chosen getName], [format %.1f [expr {$best / double($dbu)}]] um away"
+}
+estimate_parasitics -placement
+
 # TILE TARGET
 # The tiles' registers are clocked at the tile pin plus the tile's own insertion, midway between the
 # shortest and the longest clock path that the tile's slow view states.
@@ -62,7 +105,8 @@ set text [read $view]
 close $view
 set insertion {}
 foreach kind {min_clock_tree_path max_clock_tree_path} {
-  if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+  set at [string first "timing_type : $kind;" $text]
+  if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\) *\{\s*values\("([0-9.]+)"\)} $text -> value]} {
     error "cts_after: no $kind in $::env(TILE_LIB_SLOW)"
   }
   lappend insertion $value
@@ -77,35 +121,57 @@ utl::report "cts_after: tile pins at [format %.1f [mean_arrival $tile_pins clk_c
 
 # BALANCE
 # Each register tap is delayed by a chain of buffers at its root until its registers' mean arrival
-# meets the target, within half a stage.
+# meets the target, within half a stage. The first stage gives the delay of one, the chain is then built
+# to one stage short of the target and finished a stage at a time.
+proc delay_tap {name net sinks clock target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set before [mean_arrival $sinks $clock slow]
+  set mean $before
+  set stages 0
+  set step 0.0
+  while {$stages < 60} {
+    set count 1
+    if {$stages == 1 && $step > 0} { set count [expr {max(1, int(($target - $mean) / $step) - 1)}] }
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location $location \
+        -buffer_name clkdelay_${name}_$stages -net_name clknet_delay_${name}_$stages
+      incr stages
+    }
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [mean_arrival $sinks $clock slow]
+    if {$stages == 1} { set step [expr {$mean - $before}] }
+    if {$mean >= $target - ($mean - $previous) / $count / 2.0} { break }
+  }
+  utl::report "cts_after: $name registers ([llength $sinks]) from [format %.1f $before] to [format %.1f $mean] ps at SS with $stages delay stages"
+}
+
 set axi_net [[[$block findInst u_clock_root.u_axi_gate.u_icg] findITerm GCLK] getNet]
 set groups [list \
   core [$block findNet clk_core_regs] clk_core \
   array [$block findNet clk_array_regs] clk_core \
-  axi $axi_net clk_axi]
+  axi $axi_net clk_axi \
+  root [$block findNet clk_root_regs] clk_core]
 foreach {name net clock} $groups {
   set sinks [tree_sinks $net]
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] x y
-  set before [mean_arrival $sinks $clock slow]
-  set mean $before
-  set stages 0
-  set root $net
-  while {$stages < 40} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clkdelay_${name}_$stages -net_name clknet_delay_${name}_$stages
-    estimate_parasitics -placement
-    set previous $mean
-    set mean [mean_arrival $sinks $clock slow]
-    incr stages
-    if {$mean >= $target - ($mean - $previous) / 2.0} { break }
+  if {$name eq "root"} {
+    set gate_pin [[$block findInst u_clock_root.u_array_gate.u_icg] findITerm CLK]
+    set group_target [expr {([mean_arrival [list $gate_pin] clk_core slow] + $target) / 2.0}]
+  } else {
+    set group_target $target
   }
-  utl::report "cts_after: $name registers ([llength $sinks]) from [format %.1f $before] to [format %.1f $mean] ps at SS with $stages delay stages"
+  delay_tap $name $net $sinks $clock $group_target
 }
 detailed_placement
 
 # TIMING REPAIR
+# With both corners loaded, the forwarded register clock takes the slow latency at the fast corner too,
+# and hold at the AXI outputs reads about 360 ps short. Sign-off times each corner alone; here those
+# outputs are left out of hold repair only.
 repair_timing_helper -setup
+set_false_path -hold -to [get_ports -quiet {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq}]
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

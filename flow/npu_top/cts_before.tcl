@@ -64,12 +64,38 @@ proc tap_net {net keep buffer_master name} {
   return $tap
 }
 
+# FORWARDED CLOCK PORTS
+# The tree builder skips a net that already holds a buffer, so the buffers of stream_clk and s_axi_aclk
+# leave their nets here and join a leaf of the tree after it is built (cts_after.tcl).
+set ::clock_port_buffers {}
+foreach net [list $core_net $axi_net] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} { continue }
+    set output [output_of $inst]
+    if {[$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] == 0} { continue }
+    lappend ::clock_port_buffers [list $iterm [expr {$net eq $core_net ? "clk_core_regs" : [$net getName]}]]
+    $iterm disconnect
+  }
+}
+utl::report "cts_before: [llength $::clock_port_buffers] port buffers held off the trees"
+
 # REGISTER TAPS
 # The gates are fed straight from the root mux and the tiles straight from the array gate, so the top's
 # registers hang on taps of their own. A delay is added on each tap after the tree, to meet the tiles'
-# registers (cts_after.tcl).
+# registers (cts_after.tcl). The root's own registers (gate enables and the lock synchronizer) have a
+# tap of their own beside the gates, delayed half as much, so that each enable has time both from its
+# source and to its gate.
 set gate_pins [list [$array_gate findITerm CLK] [$axi_gate findITerm CLK]]
-set core_tap [tap_net $core_net $gate_pins BUFx12f_ASAP7_75t_L clk_core_regs]
+set root_pins {}
+foreach iterm [$core_net getITerms] {
+  if {[string match {u_clock_root.*} [[$iterm getInst] getName]] && [$iterm isInputSignal] && [lsearch -exact $gate_pins $iterm] < 0} {
+    lappend root_pins $iterm
+  }
+}
+set core_tap [tap_net $core_net [concat $gate_pins $root_pins] BUFx12f_ASAP7_75t_L clk_core_regs]
+set root_tap [tap_net $core_net [concat $gate_pins [list [input_of [$block findInst clkbuf_clk_core_regs]]]] \
+  BUFx12f_ASAP7_75t_L clk_root_regs]
 set tile_pins {}
 foreach iterm [$array_net getITerms] {
   if {[[[$iterm getInst] getMaster] getName] eq "npu_tile"} {
@@ -105,17 +131,14 @@ set branch_x [lmap x $columns { expr {$x - $half_channel} }]
 
 set tree_master BUFx24_ASAP7_75t_L
 set leaf_master BUFx12f_ASAP7_75t_L
-set htree_cells {}
-set htree_nets {}
+set ::htree_cells {}
 
 proc htree_node {name x y parent master} {
-  global htree_cells htree_nets
   set inst [add_clock_buffer $master clkbuf_htree_$name $x $y]
   set net [add_clock_net clknet_htree_$name]
   [input_of $inst] connect $parent
   [output_of $inst] connect $net
-  lappend htree_cells $inst
-  lappend htree_nets $net
+  lappend ::htree_cells $inst
   return $net
 }
 
@@ -171,11 +194,11 @@ foreach pin $pins {
   $iterm disconnect
   $iterm connect $leaf
 }
-utl::report "cts_before: H-tree of [llength $htree_cells] buffers, trunk [format %.0f $trunk_length] um in $stages stages"
+utl::report "cts_before: H-tree of [llength $::htree_cells] buffers, trunk [format %.0f $trunk_length] um in $stages stages"
 
 global_connect
 detailed_placement
-foreach inst $htree_cells { $inst setPlacementStatus FIRM }
+foreach inst $::htree_cells { $inst setPlacementStatus FIRM }
 
 # TREES
 # The tree builder builds only the register taps and the register clock; the H-tree is left as it is.

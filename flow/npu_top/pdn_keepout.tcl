@@ -171,3 +171,17 @@ foreach layer_name {M6 M7} {
   set pieces [block_keepout_layer $layer_name $keepout $holes]
   puts "pdn_keepout: $layer_name blocked in $pieces pieces around [llength $holes] supply shapes"
 }
+
+# HELD CHANNEL BUFFERS
+# Global connection skips held instances, so the channel buffers (channel_nets.tcl) are released for it.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match channel_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
