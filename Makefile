@@ -13,3 +13,37 @@ include $(wildcard model/model.mk)
 include $(wildcard flow/npu_tile/block.mk)
 include $(wildcard flow/npu_top/block.mk)
 include $(sort $(wildcard tests/*.mk))
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT := $(BUILD)/signoff
+OWN_CHECKS := check-floorplan-tile-final check-floorplan-top-final vt-share scan-shift-tile scan-shift-top fourstate flat-timing \
+  idle-power-tile idle-power-top ir-report-tile ir-report-top check-keepout-top coverage-tile coverage-top
+
+.PHONY: signoff handoff
+signoff: tile-views top-final
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/npu_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/npu_tile || status=1; \
+	signoff run signoff/npu_top.toml -D tile_views=$(BUILD)/npu_tile/views/routed -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/npu_top || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(BUILD)/npu_tile/final.odb > $(SIGNOFF_OUT)/$$check.log 2>&1 && echo "PASS $$check" \
+	    || { echo "FAIL $$check, see $(SIGNOFF_OUT)/$$check.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# HAND-OFF
+# GDS, abstract, Liberty, netlist, parasitics and constraints of both levels, and the PLL's views.
+HANDOFF := $(BUILD)/handoff
+handoff: tile-views top-final top-views
+	mkdir -p $(HANDOFF)/npu_tile $(HANDOFF)/npu_top $(HANDOFF)/npu_pll
+	cp $(BUILD)/npu_tile/final.gds $(BUILD)/npu_tile/final.v $(BUILD)/npu_tile/views/routed/* $(HANDOFF)/npu_tile/
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/npu_tile/npu_tile.spef
+	cp constraints/npu_tile.func.sdc constraints/npu_tile.shift.sdc $(HANDOFF)/npu_tile/
+	cp $(BUILD)/npu_top/final.gds $(BUILD)/npu_top/final.v $(BUILD)/npu_top/final.spef $(BUILD)/npu_top/views/* $(HANDOFF)/npu_top/
+	cp constraints/npu_top.func.sdc constraints/npu_top.shift.sdc $(HANDOFF)/npu_top/
+	cp views/npu_pll.lef views/npu_pll_*.lib $(HANDOFF)/npu_pll/
+	ls -l $(HANDOFF)/*

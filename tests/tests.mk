@@ -106,3 +106,20 @@ scan-shift-tile: $(SCAN_ODB)
 	  --lengths $$lengths --hold scan_en=1 --hold test_mode=1 $(SCAN_MODELS) --out $(SCAN_BUILD)/broken; then \
 	  echo "scan shift passed a broken chain"; exit 1; fi
 	@echo "scan shift passes on the tile and fails on a broken chain"
+
+# ROUTED DESIGN TARGETS
+# The floorplan and scan targets again on each level's final database, with the routed utilization
+# target, and the SLVT share of each level and of the whole die from the final netlists.
+.PHONY: check-floorplan-tile-final check-floorplan-top-final vt-share
+check-floorplan-tile-final: $(BUILD)/npu_tile/final.odb
+	LAYOUT_ODB=$< LAYOUT_DUMP=$(BUILD)/checks/tile_final.dump openroad -no_init -exit scripts/dump_layout.tcl
+	python3 scripts/check_floorplan.py --block npu_tile --dump $(BUILD)/checks/tile_final.dump \
+	  --config flow/npu_tile/config.mk --stage routed
+
+check-floorplan-top-final: $(BUILD)/npu_top/final.odb
+	LAYOUT_ODB=$< LAYOUT_DUMP=$(BUILD)/checks/top_final.dump openroad -no_init -exit scripts/dump_layout.tcl
+	python3 scripts/check_floorplan.py --block npu_top --dump $(BUILD)/checks/top_final.dump \
+	  --config flow/npu_top/config.mk --stage routed
+
+vt-share: $(BUILD)/npu_tile/final.odb $(BUILD)/npu_top/final.odb
+	python3 scripts/vt_share.py --level npu_tile=$(BUILD)/npu_tile/final.v:8 --level npu_top=$(BUILD)/npu_top/final.v

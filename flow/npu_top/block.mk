@@ -65,3 +65,65 @@ $(BUILD)/npu_top/placed.odb:
 # EARLY SIGNOFF
 top-early: $(BUILD)/npu_top/synth.v
 	signoff run signoff/npu_top.toml --early $(BUILD)/npu_top/synth.v --out $(BUILD)/signoff_early_top
+
+# SIGN-OFF BUILD
+# The whole top from synthesis to GDS against the routed tile's views, with the tile's GDS merged in.
+# It runs again from the start when the content of its inputs changes: the tile's views and GDS, the
+# top's RTL and constraints, its flow scripts and its settings.
+TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/npu_top/final
+TOP_FINAL_VIEWS := $(abspath $(BUILD))/npu_tile/views/routed
+TOP_FINAL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+  FLOW_VARIANT=final NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  TILE_ABSTRACT_DIR=$(TOP_FINAL_VIEWS) TILE_GDS=$(abspath $(BUILD))/npu_tile/final.gds
+TOP_FINAL_INPUTS = $(TOP_FINAL_VIEWS)/npu_tile.lef $(BUILD)/npu_tile/final.gds \
+  $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/npu_tile_$(corner).lib) \
+  $(foreach unit,npu_pkg npu_top npu_clock_root npu_clock_mux npu_clock_gate npu_sync npu_reset_ctrl npu_axi_regs \
+    npu_sequencer npu_ingress npu_egress npu_credit_counter npu_flit_fifo,rtl/$(unit).sv) \
+  constraints/npu_top.func.sdc $(sort $(wildcard flow/npu_top/*.tcl flow/lib/*.tcl)) flow/npu_top/config.mk \
+  views/npu_pll.lef views/npu_pll_ss.lib views/npu_pll_ff.lib
+
+.PHONY: top-final
+top-final: $(BUILD)/npu_top/final.odb
+
+$(TOP_WORK)/stamps/final.sha: $(TILE_BUILD)/views/routed/npu_tile.lef FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TOP_FINAL_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "npu_top: sign-off build inputs changed"; fi
+
+$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_WORK)/stamps/final.sha
+	$(TOP_FINAL_ORFS) clean_all
+	$(TOP_FINAL_ORFS) synth
+	$(TOP_FINAL_ORFS) floorplan
+	$(TOP_FINAL_ORFS) place
+	$(TOP_FINAL_ORFS) cts
+	$(TOP_FINAL_ORFS) route
+	$(TOP_FINAL_ORFS) finish
+
+$(BUILD)/npu_top/final.odb: $(TOP_FINAL_RESULTS)/6_final.gds
+	cp $(TOP_FINAL_RESULTS)/1_2_yosys.v $(BUILD)/npu_top/synth.v
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(BUILD)/npu_top/final.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(BUILD)/npu_top/final.spef
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(BUILD)/npu_top/final.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.odb $@
+
+# HAND-OFF VIEWS
+# The top's own abstract and timing views, for the SoC, written as the tile's are: one corner a session,
+# from the routed database with its extracted parasitics.
+TOP_VIEWS_WORK := $(TOP_WORK)/views_work
+TOP_VIEWS_RESULTS := $(TOP_VIEWS_WORK)/results/asap7/npu_top/base
+TOP_VIEWS_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_VIEWS_WORK) \
+  NUM_CORES=$(TOP_THREADS) TILE_ABSTRACT_DIR=$(TOP_FINAL_VIEWS)
+
+.PHONY: top-views
+top-views: $(BUILD)/npu_top/views/npu_top.lef
+
+$(BUILD)/npu_top/views/npu_top.lef: $(BUILD)/npu_top/final.odb
+	mkdir -p $(TOP_VIEWS_RESULTS) $(@D)
+	cp $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_VIEWS_RESULTS)/
+	cp constraints/npu_top.func.sdc $(TOP_VIEWS_RESULTS)/6_final.sdc
+	$(TOP_VIEWS_ORFS) CORNERS=slow do-generate_abstract
+	$(TOP_VIEWS_ORFS) CORNERS=fast do-generate_abstract
+	$(TOP_VIEWS_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TILE_ABSTRACT_DIR)/npu_tile_typ.lib views/npu_pll_tt.lib' \
+	  do-generate_abstract
+	cp $(foreach corner,slow typ fast,$(TOP_VIEWS_RESULTS)/npu_top_$(corner).lib) $(@D)/
+	cp $(TOP_VIEWS_RESULTS)/npu_top.lef $@
