@@ -2,6 +2,7 @@ import argparse
 import concurrent.futures
 import os
 import pathlib
+import shutil
 import subprocess
 import time
 
@@ -27,13 +28,15 @@ def run(session, options):
         "FLAT_TILE_NETLIST": str(options.tile_netlist.resolve()),
         "FLAT_TILE_SPEF": str(options.tile_spef.resolve()),
         "FLAT_TOP_ESTIMATE": "1" if options.top_estimate else "0",
+        "FLAT_PROJECT": str(SCRIPT.parent.parent),
     }
     if options.sdc:
         settings["FLAT_SDC"] = str(options.sdc.resolve())
     start = time.monotonic()
     with open(folder / "sta.log", "w") as log:
         try:
-            code = subprocess.run(["sta", "-no_splash", "-exit", str(SCRIPT)], env={**os.environ, **settings},
+            code = subprocess.run(["sta", "-no_splash", "-exit", str(options.out / SCRIPT.name)],
+                                  env={**os.environ, **settings},
                                   stdout=log, stderr=subprocess.STDOUT, timeout=options.timeout).returncode
         except subprocess.TimeoutExpired:
             code = "timeout"
@@ -78,8 +81,12 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, required=True)
     options = parser.parse_args()
 
-    # A session of the full design peaks near 10 GB, so fewer run at once when memory is short.
+    # OpenSTA reads its script a command at a time, so every session runs a copy that an edit to the
+    # original can't reach.
     options.out.mkdir(parents=True, exist_ok=True)
+    shutil.copy(SCRIPT, options.out / SCRIPT.name)
+
+    # A session of the full design peaks near 10 GB, so fewer run at once when memory is short.
     available = available_gb()
     jobs = max(1, min(options.jobs, 4, len(options.sessions), int(available // options.session_gb)))
     print(f"{len(options.sessions)} sessions, {jobs} at a time ({available:.0f} GB available)", flush=True)

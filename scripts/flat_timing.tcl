@@ -1,9 +1,9 @@
-set project [file normalize [file join [file dirname [info script]] ..]]
-
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
 }
+
+set project [setting FLAT_PROJECT [file normalize [file join [file dirname [info script]] ..]]]
 
 # A run that can't finish stops here with a FAIL line and exit code 1.
 proc stop {message} {
@@ -186,14 +186,22 @@ if {[string trim $unchecked] ne ""} {
   stop "check_setup: [lindex [split [string trim $unchecked] \n] 0]"
 }
 
-# Unconstrained endpoints are each level's own check, so they are counted here and not failed.
+# A clock that reaches a register with only its inactive edge passes the check above and leaves the
+# register's paths unconstrained, so every unconstrained endpoint fails the run.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained [sta::redirect_string_end]
 set report [open $out/unconstrained.rpt w]
 puts $report $unconstrained
 close $report
-puts "unconstrained endpoints: [regexp -all -line {^  \S} $unconstrained]"
+set open_ends [lmap line [regexp -all -inline -line {^  \S+$} $unconstrained] {string trim $line}]
+if {[llength $open_ends]} {
+  set in_tiles 0
+  foreach name $open_ends {
+    if {[owner $name] ne "top"} { incr in_tiles }
+  }
+  stop "[llength $open_ends] unconstrained endpoints, $in_tiles of them in tiles, such as [lindex $open_ends 0]"
+}
 
 # REPORTS
 proc nanoseconds {value} {

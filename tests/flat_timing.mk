@@ -6,12 +6,13 @@ FLAT_TILE_NETLIST ?= $(BUILD)/npu_tile/final.v
 FLAT_TILE_SPEF ?= $(BUILD)/npu_tile/final.spef
 FLAT_OUT ?= $(BUILD)/flat_timing/run
 FLAT_JOBS ?= 4
+FLAT_SESSIONS ?= func:SS func:FF shift:SS shift:FF
 # Set to 1 to time a top that has no SPEF yet; its figures are then an estimate.
 FLAT_TOP_ESTIMATE ?= 0
 
 .PHONY: flat-timing
 flat-timing:
-	python3 scripts/flat_timing.py --out $(FLAT_OUT) --jobs $(FLAT_JOBS) \
+	python3 scripts/flat_timing.py --out $(FLAT_OUT) --jobs $(FLAT_JOBS) --sessions $(FLAT_SESSIONS) \
 	  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) \
 	  $(if $(filter 1,$(FLAT_TOP_ESTIMATE)),--top-estimate)
@@ -49,8 +50,13 @@ flat_args_unlinked := --top-netlist $(FLAT_CASES)/toy_top_renamed.v
 flat_expect_unlinked := ^FAIL link
 flat_args_sdc_error := --sdc $(FLAT_CASES)/toy_top_bad.sdc
 flat_expect_sdc_error := ^FAIL SDC
+flat_args_unconstrained := --sdc $(FLAT_CASES)/toy_top_open.sdc
+flat_expect_unconstrained := ^FAIL 1 unconstrained endpoints
+flat_args_gate_stopped := --sdc $(FLAT_CASES)/toy_top_shift.sdc
+flat_expect_gate_stopped := ^FAIL [0-9]* unconstrained endpoints, 4 of them in tiles
 FLAT_PASSING := good estimate
-FLAT_FAILING := miss tile_cut tile_port_cut top_cut estimate_tile_cut top_missing spef_renamed unlinked sdc_error
+FLAT_FAILING := miss tile_cut tile_port_cut top_cut estimate_tile_cut top_missing spef_renamed unlinked sdc_error \
+  unconstrained gate_stopped
 
 .PHONY: flat-timing-selftest
 flat-timing-selftest: $(addprefix flat-timing-case-,$(FLAT_PASSING) $(FLAT_FAILING))

@@ -9,6 +9,7 @@ CELLS = {
     "BUFx4_ASAP7_75t_R": (["A"], ["Y"]),
     "INVx1_ASAP7_75t_R": (["A"], ["Y"]),
     "DFFHQNx1_ASAP7_75t_R": (["CLK", "D"], ["QN"]),
+    "ICGx1_ASAP7_75t_R": (["CLK", "ENA", "SE"], ["GCLK"]),
 }
 
 # TILE
@@ -27,10 +28,13 @@ TILE_INSTANCES = [
 ]
 
 # TOP
-# A register on each port and two tiles in a row between them.
-TOP_PORTS = [("clk", "input"), ("data_in", "input"), ("data_out", "output")]
+# A register on each port and two tiles in a row between them, all behind one clock gate.
+TOP_PORTS = [("clk", "input"), ("enable", "input"), ("test_mode", "input"), ("data_in", "input"),
+             ("data_out", "output")]
 TOP_INSTANCES = [
-    ("clock_root", "BUFx4_ASAP7_75t_R", {"A": "clk", "Y": "clock_trunk"}),
+    ("clock_root", "BUFx4_ASAP7_75t_R", {"A": "clk", "Y": "clock_root_out"}),
+    ("clock_gate", "ICGx1_ASAP7_75t_R", {"CLK": "clock_root_out", "ENA": "enable", "SE": "test_mode",
+                                         "GCLK": "clock_trunk"}),
     ("input_stage", "DFFHQNx1_ASAP7_75t_R", {"CLK": "clock_trunk", "D": "data_in", "QN": "injected"}),
     ("u_tile_a", "toy_tile", {"clk": "clock_trunk", "link_in": "injected", "link_out": "link_ab"}),
     ("u_tile_b", "toy_tile", {"clk": "clock_trunk", "link_in": "link_ab", "link_out": "link_out_b"}),
@@ -118,6 +122,9 @@ def main():
         "tile_renamed.spef": tile_spef.replace("chain_1", "chain_9"),
         "toy_top_renamed.v": verilog("toy_top", TOP_PORTS, TOP_INSTANCES).replace("toy_tile u_tile_b", "toy_tail u_tile_b"),
         "toy_top_bad.sdc": CONSTRAINTS.read_text() + "set_false_path -hold -from [get_ports data_inn]\n",
+        "toy_top_shift.sdc": CONSTRAINTS.read_text() + "set_case_analysis 1 [get_ports test_mode]\n",
+        "toy_top_open.sdc": "".join(line for line in CONSTRAINTS.read_text().splitlines(keepends=True)
+                                    if "set_output_delay" not in line),
     }
     for name, text in files.items():
         (folder / name).write_text(text)
