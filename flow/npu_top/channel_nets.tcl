@@ -104,11 +104,25 @@ foreach net [$block getNets] {
     if {[tile_column $iterm] > 0} { set pin $iterm }
   }
   if {$pin eq ""} { continue }
-  set register [[$net getFirstOutput] getInst]
+  # the register and the inverter or buffer after it
+  set cells {}
+  set driver [[$net getFirstOutput] getInst]
+  while {[regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+    lappend cells $driver
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    set driver [[$input getFirstOutput] getInst]
+  }
+  if {[$driver findITerm D] eq "NULL"} { error "channel_nets: [$net getName] is not driven by a register" }
+  lappend cells $driver
   set box [$pin getBBox]
-  place_held $register [expr {[lindex $column_x [tile_column $pin]] - $half_channel}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  lappend moved [list [$register findITerm D] [tile_column $pin]]
+  foreach cell $cells {
+    place_held $cell [expr {[lindex $column_x [tile_column $pin]] - $half_channel}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  lappend moved [list [$driver findITerm D] [tile_column $pin]]
 }
 if {[llength $moved] != 6} { error "channel_nets: expected six tile reset registers east of column 0, found [llength $moved]" }
 
@@ -172,9 +186,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
   incr returned
 }
 global_connect
+# The first buffer of each chain stays free and movable, since repair may buffer the net that feeds it
+# and cannot insert ahead of a held pin (RSZ-3006), and may size it up. Its output net is held all the same.
 foreach inst [$block getInsts] {
   if {[string match channel_* [$inst getName]]} {
-    $inst setDoNotTouch 1
+    if {[regexp {_(west|east)$} [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    } else {
+      $inst setDoNotTouch 1
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
     }

@@ -168,10 +168,11 @@ detailed_placement
 
 # TIMING REPAIR
 # With both corners loaded, the forwarded register clock takes the slow latency at the fast corner too,
-# and hold at the AXI outputs reads about 360 ps short. Sign-off times each corner alone; here those
-# outputs are left out of hold repair only.
+# and hold at the AXI ports reads 250 to 360 ps short. Sign-off times each corner alone; here those
+# ports are left out of hold repair only.
 repair_timing_helper -setup
 set_false_path -hold -to [get_ports -quiet {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq}]
+set_false_path -hold -from [get_ports -quiet {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
