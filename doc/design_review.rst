@@ -170,10 +170,11 @@ changes. V4 is open, and V5, V7 and V8 are open in part, as their rows say.
        register arrival, but the SoC's edge reaches the ``stream_clk`` pin d later (about 20 to 40 ps at SS), so
        the input budget is 427 - d ps, and no hold check covers the outputs at the SoC's edge.
      - medium
-     - None yet. The constraints bound ``stream_clk`` as an output within 455 ps of the registers' mean clock and
-       time the stream ports against ``clk_core``. The residual is to create a generated clock on port
-       ``stream_clk`` and set the 455 ps and 410 ps delays and the minimum delays against it, as for
-       ``clk_axi_fwd``. The row stays open.
+     - None. The constraints bound ``stream_clk`` as an output within 455 ps of the registers' mean clock and
+       time the stream ports against ``clk_core``. The specification's port budgets time the stream ports
+       against the registers' mean clock arrival, and it lists no forwarded stream clock, so a generated clock
+       on port ``stream_clk`` would time them against the pin instead. The residual d stays, and the row stays
+       open.
      - Sign-off port budgets at the top: not yet run
    * - V5
      - The plan's reset chain cleared the core logic at n + 3 against the interface's n + 4, so a write could

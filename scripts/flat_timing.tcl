@@ -166,6 +166,35 @@ set ::clock_tree_built 1
 quietly "SDC $sdc" read_sdc [require_file $sdc]
 set_propagated_clock [all_clocks]
 
+# TEST MODE AT THE CLOCK GATES
+# In shift mode the SDC holds test_mode at 1, which reaches the clock gates' SE pins, and OpenSTA then
+# disables the gates' CLK to GCLK arc: everything behind the array gate, the tiles included, would go
+# untimed. The constant is moved from the port to every pin it reaches through buffers and inverters,
+# except those SE pins, which the gate passes the clock for at either value.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+  set frontier [list [list [get_nets -of_objects [get_ports test_mode]] 1]]
+  set held 0
+  while {[llength $frontier]} {
+    lassign [lindex $frontier 0] net value
+    set frontier [lrange $frontier 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        lappend frontier [list [get_nets -of_objects $output] [expr {[string match INV* $master] ? !$value : $value}]]
+      } elseif {[string match ICG* $master] && [get_property $pin lib_pin_name] eq "SE"} {
+        continue
+      } else {
+        set_case_analysis $value $pin
+        incr held
+      }
+    }
+  }
+  puts "test_mode held at $held pins beside the clock gates' SE"
+}
+
 # The kit's SRAM views are typical only, so their delays carry 10% either way, as in the tile's
 # constraints, which are not read here.
 set srams [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x28}]

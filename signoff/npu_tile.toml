@@ -40,6 +40,30 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# UNBUILT MESH PORTS
+# No router builds a north or south port, and the act and wgt routers build no east input and no west
+# output, so those outputs are held low and those inputs are not read. Every tile keeps the whole mesh
+# interface, so that one abstract serves all eight positions.
+[[allow]]
+what = "constant_output"
+names = ["*_n_out_data", "*_n_out_tag", "*_n_out_valid", "*_s_out_data", "*_s_out_tag", "*_s_out_valid",
+         "*_n_in_credit", "*_s_in_credit", "act_e_in_credit", "wgt_e_in_credit",
+         "act_w_out_data", "act_w_out_tag", "act_w_out_valid", "wgt_w_out_data", "wgt_w_out_tag", "wgt_w_out_valid"]
+reason = "mesh ports that no router builds are held low"
+
+[[allow]]
+what = "unread_input"
+names = ["*_n_in_data", "*_n_in_tag", "*_n_in_valid", "*_s_in_data", "*_s_in_tag", "*_s_in_valid",
+         "*_n_out_credit", "*_s_out_credit", "act_e_in_data", "act_e_in_tag", "act_e_in_valid",
+         "wgt_e_in_data", "wgt_e_in_tag", "wgt_e_in_valid", "act_w_out_credit", "wgt_w_out_credit"]
+reason = "mesh ports that no router builds are not read"
+
+# The tile holds no clock gate, so test mode has nothing to open in it; the pin stays in the interface.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no clock gate in the tile"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
