@@ -44,7 +44,7 @@ ci-early-tile: $(BUILD)/npu_tile/placed.odb
 ci-early-top: $(BUILD)/npu_top/synth.v
 	signoff run signoff/npu_top.toml --early $< --out $(BUILD)/signoff_ci/top_early
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 8
 
 # UNIT BENCHES
