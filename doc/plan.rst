@@ -85,9 +85,9 @@ psm     east, west, local     east, west, local
 
 The north and south links, the east inputs and the west outputs of the act and wgt routers stay on the tile as
 mesh ports, but nothing is built behind them. Those outputs are held low, and those inputs ignore valid and never
-return a credit. The top ties every north and south input low and links no rows, since row 0 lies south of row 1
-and a link from its south edge would have to run round the die (the first global route of the top overflowed on
-those constant nets).
+return a credit. The top leaves every north and south input unconnected, and the act and wgt east inputs of
+column 3, so no rows are linked and no tie cell has to reach a pin on the die's edge, where no row of cells lies
+(the first global routes of the top overflowed on those constant nets).
 
 * At most one flit moves through a router per cycle. Among the inputs whose head flit finds every output it needs
   free, one is chosen round robin.

@@ -45,7 +45,7 @@ proc place_held {inst x y} {
 
 proc channel_buffer {name x y} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] channel_$name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] channel_$name]
   place_held $inst $x $y
   set net [odb::dbNet_create $block channel_${name}_net]
   [$inst findITerm Y] connect $net
