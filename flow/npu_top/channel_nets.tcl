@@ -92,60 +92,20 @@ proc tile_column {iterm} {
   return $column
 }
 
-# TILE RESET REGISTERS
-# Each tile's reset register is placed in the channel beside the tile's rst_n pin, which must be reached
-# within the tile's input budget. The register's own input, the core reset, has the whole cycle to cross
-# the channels from the west column.
-set moved {}
-foreach net [$block getNets] {
-  if {![regexp {^tile_reset_n\[\d\]$} [string map {\\ ""} [$net getName]]]} { continue }
-  set pin ""
-  foreach iterm [$net getITerms] {
-    if {[tile_column $iterm] > 0} { set pin $iterm }
-  }
-  if {$pin eq ""} { continue }
-  # the register and the inverter or buffer after it
-  set cells {}
-  set driver [[$net getFirstOutput] getInst]
-  while {[regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
-    lappend cells $driver
-    set input ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
-    }
-    set driver [[$input getFirstOutput] getInst]
-  }
-  if {[$driver findITerm D] eq "NULL"} { error "channel_nets: [$net getName] is not driven by a register" }
-  lappend cells $driver
-  set box [$pin getBBox]
-  foreach cell $cells {
-    place_held $cell [expr {[lindex $column_x [tile_column $pin]] - $half_channel}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  }
-  lappend moved [list [$driver findITerm D] [tile_column $pin]]
-}
-if {[llength $moved] != 6} { error "channel_nets: expected six tile reset registers east of column 0, found [llength $moved]" }
-
 # FROM THE WEST COLUMN
 # Loads in tile columns 1 to 3 leave the net at the west end of the channel and are picked up at their
 # column's crossing.
 set spread 0
 set candidates {}
 foreach net [$block getNets] {
-  if {[regexp {^(test_mode|scan_en)$} [$net getName]]} {
+  if {[regexp {^(test_mode|scan_en|tile_reset_n\[\d\])$} [string map {\\ ""} [$net getName]]]} {
     set far {}
     foreach iterm [$net getITerms] {
       if {[tile_column $iterm] > 0} { dict lappend far [tile_column $iterm] $iterm }
     }
-    lappend candidates [list $net $far]
+    if {[dict size $far]} { lappend candidates [list $net $far] }
   }
 }
-set far {}
-foreach entry $moved {
-  lassign $entry iterm column
-  dict lappend far $column $iterm
-}
-lappend candidates [list [[lindex $moved 0 0] getNet] $far]
 foreach entry $candidates {
   lassign $entry net far
   set label [string map {. _ \[ _ \] "" \\ ""} [$net getName]]
@@ -200,5 +160,5 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$spread != 3} { error "channel_nets: expected test_mode, scan_en and the core reset, found $spread" }
+if {$spread != 8} { error "channel_nets: expected test_mode, scan_en and six tile resets, found $spread" }
 utl::report "channel_nets: $spread nets spread along the channel and $returned scan returns"

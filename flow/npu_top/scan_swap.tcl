@@ -7,6 +7,4 @@ foreach script [glob $::env(FLOW_LIB_DIR)/*.tcl] {
 # both stages clear asynchronously, which no SDFH can do. The clock root's two gate enables stay out
 # of the chains too: they are clocked about 300 ps ahead of the chains' registers (cts_after.tcl), so
 # a shift into the next register would need that much hold delay, and test mode holds both gates open.
-# So do the tiles' reset registers, which stand in the channels beside the tiles (channel_nets.tcl):
-# a chain through them would cross the tiles, where no horizontal layer is free.
-scan_swap_flops scan_en {*_sync.* u_clock_root.* u_reset_ctrl.tile_reset_n*}
+scan_swap_flops scan_en {*_sync.* u_clock_root.*}
