@@ -1,0 +1,56 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit c7dd716. Later changes to ``rtl/`` need a reason from a report, a review or a failing
+test, and each one gets its own record here.
+
+Changes since the trial netlist
+-------------------------------
+
+================================================ =====================================================================
+change                                           reason
+================================================ =====================================================================
+psum drain queue takes no pop credit (b092b3c)   routed tile: setup -12.1 ps at SS from ``psm_w_in_tag`` to
+                                                 ``drain_word`` (run route-tile-pes3-141)
+no row links between the tiles (7699b83)         first global route of the top: the constant links from row 0's south
+                                                 edge to row 1's north edge put 336,000 um2 of guides on M5 over the
+                                                 tiles (run top-clock-tree-dev)
+unread tile inputs left open (c7dd716)           4,610 tie cells for the north and south inputs could not stand at the
+                                                 die's edge, and global routing overflowed along the margins (run
+                                                 top-clock-tree-dev)
+================================================ =====================================================================
+
+The top bench (10 runs) and the tile bench pass after each change, and the workload keeps 89.6% of the MAC slots
+busy.
+
+Outlines
+--------
+
+The outlines follow from the routed tile's utilization and the die's aspect ratio:
+
+================ ====================================== ======================================================
+level            outline                                measured
+================ ====================================== ======================================================
+``npu_tile``     141.48 x 141.48 um, core 139.32 um     51.8% routed (cells 7,821 um2, macros 2,230 um2, core
+                 square with a 1.08 um margin           19,410 um2), target 53%; run route-tile-pes3-141-b
+``npu_top``      697.2 x 303.12 um                      aspect 2.300:1, channels 10.008 um, tiles in two rows
+                                                        of four, west column 96.24 um for the top's logic
+================ ====================================== ======================================================
+
+Coverage and mutants at freeze
+------------------------------
+
+============ ===================== ===================== ==============================================
+level        lines                 branches              mutants (all, control)
+============ ===================== ===================== ==============================================
+``npu_tile`` 99.66% (580 of 582)   99.62% (260 of 261)   passed, run route-tile-pes3-141-b
+``npu_top``  99.41% (1015 of 1021) 98.78% (484 of 490)   26 of 30 and 14 of 20 (bars 26 and 14)
+============ ===================== ===================== ==============================================
+
+The coverage figures come from ``make coverage-tile`` and ``make coverage-top`` on the bench of commit ed249ba, and
+the top's mutant figures from ``signoff run signoff/npu_top.toml --only mutants`` on the bench just before it, both
+before the last two changes to the top's RTL; the top's sign-off run repeats them on the frozen RTL. No
+coverage exclusion is listed: both levels are above 90% without one. Coverage now runs in CI with the bench.
+
+The top's control mutants pass exactly at the bar. The survivors were each traced to a change that no port shows
+(for example the array gate held open, or a ROUTE setting followed live instead of latched) and have no cheap test.
