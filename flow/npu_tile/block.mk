@@ -103,6 +103,7 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
 
 $(TILE_BUILD)/final.odb: $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/synth.v
 	cp $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_BUILD)/final.spef
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
 	cp $(TILE_RESULTS)/6_final.odb $@
 
