@@ -19,7 +19,7 @@ $(POWER_CHECKS)/npu_tile-%.done: $(BUILD)/npu_tile/final.odb signoff/npu_tile.id
 $(POWER_CHECKS)/npu_top-%.done: $(BUILD)/npu_top/final.odb signoff/npu_top.idle.toml
 	mkdir -p $(POWER_CHECKS)
 	rm -f $@
-	signoff run signoff/npu_top.idle.toml --only power -D window=$* -j $(POWER_CHECKS_JOBS) \
+	signoff run signoff/npu_top.idle.toml --only power -D window=$* -D tile_views=$(BUILD)/npu_tile/views/routed -j $(POWER_CHECKS_JOBS) \
 	  --out $(POWER_CHECKS)/npu_top-$* > $(POWER_CHECKS)/npu_top-$*.log 2>&1 || { tail -20 $(POWER_CHECKS)/npu_top-$*.log; exit 1; }
 	touch $@
 
