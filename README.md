@@ -8,30 +8,34 @@ zeros, so a PE spends its cycles only on nonzero weights.
 
 ![Top placement: the PLL in the south-west corner, the top's logic in the west column and the eight tiles](runs/img/place-top-tile.png)
 
-**Status: not signed off.** Both levels are placed at the requirements' clock with scan inserted. The tile is routed
-to GDS and has been through sign-off's layout, timing, power, IR and deck checks in three partial runs; the misses
-stand in `signoff/pending`. The top has no clock tree or routing yet, and no level has had a whole `signoff` run. What is open is listed
-in the table below and in `signoff/pending` once a whole run has been made.
+**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The tile is routed to GDS and its whole
+sign-off run passed every check of the layout, timing, power, IR drop and the decks; its pending list is empty
+(runs/route-tile-pes3-141-b.rst). The top's sign-off build (clock tree, routing, GDS) and its whole sign-off run are
+in progress, and the figures below that name no top run are still open. The tile's DRC ran on 45 of the 225
+windows that the tool draws.
 
 ## Targets and measured results
 
 | target | specification | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
-| core clock, tile, setup at SS with 5% OCV | 909 ps, WNS no worse than -45 ps placed | -1.0 ps placed, -11.2 ps after the clock tree, -12.1 ps routed and extracted (pending) | place-tile-pes3-141, cts-tile-pes3-141, route-tile-pes3-141 | cc41842, 1547592, b29d009 |
-| core clock, top, setup at SS | 909 ps, WNS no worse than -45 ps placed | 0 (worst slack +2.5 ps) placed with scan | place-top-scan | 5313604 |
-| hold at FF, tile | no violation, 10 ps margin in the block | +9.9 ps after the clock tree, +4.6 ps routed and extracted | cts-tile-pes3-141, route-tile-pes3-141 | 1547592, b29d009 |
-| tile routing | no overflow, no DRC | 0 overflow, 0 router violations; sign-off lvs passed, drc passed on the 45 of 225 windows that its run drew | route-tile-pes3-141 | b29d009 |
-| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 x 1,825 or 1,826 flops a tile, 10 at the top, shift simulation passed on the placed tile | place-top-scan, `scripts/scan_shift.py` | 5313604 |
-| MAC slots busy on a dense 3x3 layer | at least 75% | 89.7% | bench `+test=workload` | ca41aeb |
+| core clock, tile, setup at SS with 5% OCV | 909 ps | +0.4 ps routed and extracted, sign-off | route-tile-pes3-141-b | 642a7e5 |
+| hold, tile | no violation | +3.5 ps, sign-off | route-tile-pes3-141-b | 642a7e5 |
+| tile port budgets and clock pin slew | the specification's | met, sign-off (clock pin slew under 60 ps at TT) | route-tile-pes3-141-b | 642a7e5 |
+| core clock, top, setup at SS | 909 ps | +1.8 ps placed with scan on the routed tile's views | top-clock-tree-dev | c7dd716 |
+| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 586 to 610 ps at SS (24 ps apart), taps within 12 ps of the target (placement RC) | top-clock-tree-dev | 41dcdf2 |
+| tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 45 of 225 windows drawn | route-tile-pes3-141-b | 642a7e5 |
+| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile, 7,368 flops; shift simulation through the routed tile passed and failed on a broken copy; top open | route-tile-pes3-141-b, `make scan-shift-tile` | 642a7e5 |
+| MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | bench `+test=workload` | c7dd716 |
 | broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | `make whitebox` | ceb82a1 |
-| tile utilization | 53% on the routed tile | 52% routed | route-tile-pes3-141 | b29d009 |
-| top aspect ratio | 2.3:1 | 697.2 x 303.12 um, 2.300:1 | place-top-scan | 5313604 |
-| channels between tiles | at most 12 um | 10.008 um | place-top-scan | 5313604 |
+| tile utilization | 53% on the routed tile | 51.8% routed | route-tile-pes3-141-b | 642a7e5 |
+| top aspect ratio | 2.3:1 | 697.2 x 303.12 um, 2.300:1 | rtl-freeze | c7dd716 |
+| channels between tiles | at most 12 um | 10.008 um | rtl-freeze | c7dd716 |
 | SLVT share | at most 32% | tile 10.0% (clock tree), top 6.7% (placed) | cts-tile-pes3-141, place-top-scan | 1547592, 5313604 |
-| cells | about 206,000 | about 492,000 (tile 59,663 after the clock tree, top 14,934 placed) | synth-tile-first, cts-tile-pes3-141, place-top-scan | miss, listed |
-| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 1.53% VDD, 1.55% VSS at 50.7 mW (pending); top not run on a routed layout | route-tile-pes3-141, ir-top-estimate (estimate only) | b29d009 |
-| idle standard-cell power | at most 15% of full load | not run | none | open |
-| flat timing across both levels | setup and hold met | not run | none | open |
+| cells | about 206,000 | about 492,000 (tile 58,882 synthesized), a listed miss | synth-tile-first, route-tile-pes3-141-b | miss, listed |
+| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.675% VDD, 0.670% VSS at 50.9 mW; top open | route-tile-pes3-141-b | 642a7e5 |
+| idle standard-cell power | at most 15% of full load | tile 4.66% (1.033 of 22.19 mW); top open | `make idle-power-tile` | 642a7e5 |
+| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | rtl-freeze | ed249ba |
+| flat timing across both levels | setup and hold met | open | none | open |
 
 The cell count is about twice the plan's. The flop scratchpads of the PE have the planned sizes and ports, but their
 two write and four read ports map to about 13,000 cells a PE in ASAP7. Three PEs a tile, the lowest count the
@@ -48,7 +52,7 @@ specification accepts, was chosen from the first synthesis (runs/synth-tile-firs
 | `flow/` | flow settings and hook scripts per block (`npu_tile`, `npu_top`) and the shared Tcl library |
 | `views/` | PLL LEF and Liberty (SS, TT, FF) written from its data sheet, with their generator |
 | `signoff/` | sign-off configuration of each level; the `*.limits.toml` files are locked |
-| `scripts/` | the project's own checks: floorplan and scan targets, scan shift simulation, SLVT share |
+| `scripts/` | the project's own checks: floorplan and scan targets, scan shift simulation, SLVT share, flat timing, clock report, idle power, IR drop per net, PLL keep-out |
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration notes, design review |
 | `runs/` | run table (`runs.csv`), a record of each run that decided something, and layout pictures |
 
@@ -65,11 +69,17 @@ The landing test, which CI runs, is:
 
     bash .ci/run
 
-It runs `signoff lock`, the project's own check self-tests, the unit benches, the white-box broadcast and four-state
-reset simulations, `signoff run --only lock,design,bench,mutants` at both levels, the tile through global placement
-with its floorplan and scan targets, and `signoff run --early` at both levels. It ends with a line `N passed, N
-failed`.
+It runs `signoff lock`, the project's own check self-tests (floorplan, SLVT share, IR report, idle power, flat
+timing), the unit benches, the white-box broadcast and four-state reset simulations, `signoff run --only
+lock,design,bench,mutants,coverage` at both levels, the tile through global placement with its floorplan and scan
+targets, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`.
 
-Other targets: `make model` (Murphi models, outside CI), `make tile-synth tile-place tile-cts`, `make top-synth
-top-place`, `make whitebox`, `make fourstate`, `make unit`. Build results go to `build/`, which may be a link to a
+`make signoff` builds both levels from a clean checkout to GDS (the routed tile and its views, then the top against
+them), runs the sign-off command on each and then the project's own checks, and fails if any of them failed.
+`make handoff` collects GDS, abstract, Liberty, netlist, SPEF and SDC of both levels and the PLL's views in
+`build/handoff`. The PLL keep-out self-test (`make check-keepout-selftest`) needs a placed top and is not in CI.
+
+Other targets: `make model` (Murphi models, outside CI), `make tile-synth tile-place tile-cts tile-final
+tile-views`, `make top-synth top-place top-final top-views`, `make whitebox`, `make fourstate`, `make unit`,
+`make coverage-tile coverage-top`, `make flat-timing`, `make scan-shift-tile scan-shift-top`. Build results go to `build/`, which may be a link to a
 folder outside the checkout.
