@@ -123,3 +123,18 @@ check-floorplan-top-final: $(BUILD)/npu_top/final.odb
 
 vt-share: $(BUILD)/npu_tile/final.odb $(BUILD)/npu_top/final.odb
 	python3 scripts/vt_share.py --level npu_tile=$(BUILD)/npu_tile/final.v:8 --level npu_top=$(BUILD)/npu_top/final.v
+
+# TOP CLOCK REPORT
+# Insertion and skew at the eight tile clock pins and at the port registers, at SS and at FF, on the routed
+# top with its extracted parasitics, one corner a session.
+CLOCK_REPORT := $(BUILD)/checks/clock_report
+.PHONY: clock-report-top
+clock-report-top: $(BUILD)/npu_top/final.odb
+	mkdir -p $(CLOCK_REPORT)
+	set -o pipefail; for corner in SS:WC_NLDM_LIB_FILES:slow:ss FF:BC_NLDM_LIB_FILES:fast:ff; do \
+	  IFS=: read name list tile pll <<< "$$corner"; \
+	  libs=$$($(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) print-$$list | sed "s/^$$list *= *//; s/^$$list: *//"); \
+	  CLOCK_ODB=$(BUILD)/npu_top/final.odb CLOCK_SPEF=$(BUILD)/npu_top/final.spef CLOCK_SDC=constraints/npu_top.func.sdc \
+	  CLOCK_LIBS="$$libs $(TOP_FINAL_VIEWS)/npu_tile_$$tile.lib views/npu_pll_$$pll.lib" CLOCK_CORNER=$$name \
+	    openroad -no_init -exit scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT)/$$name.log | grep -v "^\[\|^read_\|^OpenROAD\|^Features\|license" ; \
+	done

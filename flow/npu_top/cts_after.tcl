@@ -166,6 +166,11 @@ foreach {name net clock} $groups {
 }
 detailed_placement
 
+# CLOCK CELLS HELD
+# Repair cloned the array tap's buffer onto five far registers, whose clock then skipped the tap's delay
+# and arrived 140 ps early at FF (hold -71 ps at the tiles' rst_n pins). The tree's cells are held from here on.
+set_dont_touch [get_cells -quiet {clkbuf_* clkdelay_* clkload* *.u_icg}]
+
 # TIMING REPAIR
 # With both corners loaded, the forwarded register clock takes the slow latency at the fast corner too,
 # and hold at the AXI ports reads 250 to 360 ps short. Sign-off times each corner alone; here those
