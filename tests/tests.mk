@@ -138,3 +138,17 @@ clock-report-top: $(BUILD)/npu_top/final.odb
 	  CLOCK_LIBS="$$libs $(TOP_FINAL_VIEWS)/npu_tile_$$tile.lib views/npu_pll_$$pll.lib" CLOCK_CORNER=$$name \
 	    openroad -no_init -exit scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT)/$$name.log | grep -v "^\[\|^read_\|^OpenROAD\|^Features\|license" ; \
 	done
+
+# The report must fail on a copy of the routed top whose tile r0c0 has no clock.
+.PHONY: clock-report-selftest
+clock-report-selftest: $(BUILD)/npu_top/final.odb
+	mkdir -p $(CLOCK_REPORT)
+	CLOCK_GOOD_ODB=$< CLOCK_BAD_ODB=$(CLOCK_REPORT)/cut_tile_clock.odb openroad -no_init -exit \
+	  tests/cases/clock_report/cut_tile_clock.tcl > $(CLOCK_REPORT)/cut_tile_clock.log 2>&1
+	libs=$$($(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) print-WC_NLDM_LIB_FILES | sed "s/^WC_NLDM_LIB_FILES: *//"); \
+	if CLOCK_ODB=$(CLOCK_REPORT)/cut_tile_clock.odb CLOCK_SPEF=$(BUILD)/npu_top/final.spef CLOCK_SDC=constraints/npu_top.func.sdc \
+	  CLOCK_LIBS="$$libs $(TOP_FINAL_VIEWS)/npu_tile_slow.lib views/npu_pll_ss.lib" CLOCK_CORNER=SS \
+	  openroad -no_init -exit scripts/clock_report.tcl > $(CLOCK_REPORT)/cut_tile_clock.out 2>&1; then \
+	  echo "clock report passed a tile without clock"; exit 1; fi
+	grep -q "^FAIL tile clock pins" $(CLOCK_REPORT)/cut_tile_clock.out || { echo "no tile clock failure"; tail $(CLOCK_REPORT)/cut_tile_clock.out; exit 1; }
+	@echo "clock report fails on a tile without clock as it must"

@@ -83,6 +83,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # ROUTING
 # Clock nets keep to M5 and above, as the trees' wire estimate assumes. M8 and M9 carry only the grid.
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_before.tcl
 # Global routing stops after 15 rounds and hands any overflow left to detailed routing, whose result
 # sign-off judges: a round takes over a minute here, and the first routes left a small overflow at the
 # die's east edge that thirty rounds did not clear.

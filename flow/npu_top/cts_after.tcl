@@ -168,8 +168,10 @@ detailed_placement
 
 # CLOCK CELLS HELD
 # Repair cloned the array tap's buffer onto five far registers, whose clock then skipped the tap's delay
-# and arrived 140 ps early at FF (hold -71 ps at the tiles' rst_n pins). The tree's cells are held from here on.
+# and arrived 140 ps early at FF (hold -71 ps at the tiles' rst_n pins). Cloning ignores held cells, so
+# it is switched off from the tree on (grt_before.tcl for global routing).
 set_dont_touch [get_cells -quiet {clkbuf_* clkdelay_* clkload* *.u_icg}]
+set ::env(SKIP_GATE_CLONING) 1
 
 # TIMING REPAIR
 # With both corners loaded, the forwarded register clock takes the slow latency at the fast corner too,
