@@ -84,6 +84,25 @@ The IR figures come from the project's ``scripts/ir_report.py`` on that run's ir
    PASS VDD: 4.25 mV, 0.675% of 0.63 V (at most 1%), at g_pe[1].u_pe/u_weights.u_weight_memory.g_64x28.u_macro
    PASS VSS: 4.22 mV, 0.670% of 0.63 V (at most 1%), at g_pe[1].u_pe/u_weights.u_weight_memory.g_64x28.u_macro
 
+The recorded run
+----------------
+
+With the pending rows removed and the ports listed, ``signoff run signoff/npu_tile.toml --record`` (4 jobs, 50
+minutes) gave ``SIGNOFF PASS npu_tile: 27 passed``, with frozen, antenna, rebuilt, levels, goals, faults and record
+not applicable, and wrote the tile's figures to runs/signoff.csv.
+
+============ ============ ============
+mode, corner setup (ps)   hold (ps)
+============ ============ ============
+func SS      +0.4         +28.4
+func TT      +48.7        +13.5
+func FF      +75.8        +3.5
+shift SS     +2273.4      +28.4
+shift FF     +2348.8      +3.5
+============ ============ ============
+
+Clock latency 211 ps, skew 19.9 ps, worst clock pin slew 24.8 ps at TT, port register skew 10.6 ps.
+
 Setup passes by 0.4 ps at SS, which leaves nothing for the flat timing's view of the tile. Power and drop rest on
 typical-only SRAM views and the stated macro power, so they are estimates.
 

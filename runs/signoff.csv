@@ -1,0 +1,19 @@
+name,figure,value
+npu_tile,bench_cycles,10280
+npu_tile,bench_idle_end_ns,11441.8
+npu_tile,bench_idle_start_ns,10532.7
+npu_tile,bench_load_end_ns,10474.6
+npu_tile,bench_load_start_ns,940.9
+npu_tile,bench_mac_util_pct,89.6
+npu_tile,cell_area_um2,7752.51
+npu_tile,core_area_um2,19410.1
+npu_tile,die_area_um2,20016.6
+npu_tile,excepted_endpoints,0
+npu_tile,exceptions,4
+npu_tile,hold_slack_ns,0.003482
+npu_tile,period_ns,0.909
+npu_tile,power_mw,50.9487
+npu_tile,setup_slack_ns,0.000424
+npu_tile,synth_cells,58882
+npu_tile,timed_endpoints,30968
+npu_tile,wire_length_um,349773
