@@ -8,8 +8,8 @@ zeros, so a PE spends its cycles only on nonzero weights.
 
 ![Top placement: the PLL in the south-west corner, the top's logic in the west column and the eight tiles](runs/img/place-top-tile.png)
 
-**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The tile is routed to GDS and its whole
-sign-off run passed every check of the layout, timing, power, IR drop and the decks; its pending list is empty
+**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The tile is signed off: its whole recorded
+run gave `SIGNOFF PASS npu_tile` with 27 checks passed, and its pending list is empty
 (runs/route-tile-pes3-141-b.rst). The top's sign-off build (clock tree, routing, GDS) and its whole sign-off run are
 in progress, and the figures below that name no top run are still open. The tile's DRC ran on 45 of the 225
 windows that the tool draws.
@@ -18,7 +18,7 @@ windows that the tool draws.
 
 | target | specification | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
-| core clock, tile, setup at SS with 5% OCV | 909 ps | +0.4 ps routed and extracted, sign-off | route-tile-pes3-141-b | 642a7e5 |
+| core clock, tile, setup at SS with 5% OCV | 909 ps | +0.4 ps routed and extracted, SIGNOFF PASS | route-tile-pes3-141-b | 642a7e5 |
 | hold, tile | no violation | +3.5 ps, sign-off | route-tile-pes3-141-b | 642a7e5 |
 | tile port budgets and clock pin slew | the specification's | met, sign-off (clock pin slew under 60 ps at TT) | route-tile-pes3-141-b | 642a7e5 |
 | core clock, top, setup at SS | 909 ps | +1.8 ps placed with scan on the routed tile's views | top-clock-tree-dev | c7dd716 |
