@@ -43,13 +43,13 @@ Coverage and mutants at freeze
 ============ ===================== ===================== ==============================================
 level        lines                 branches              mutants (all, control)
 ============ ===================== ===================== ==============================================
-``npu_tile`` 99.66% (580 of 582)   99.62% (260 of 261)   passed, run route-tile-pes3-141-b
+``npu_tile`` 99.66% (580 of 582)   99.62% (260 of 261)   29 of 30 and 19 of 20 (bars 26 and 14)
 ``npu_top``  99.41% (1015 of 1021) 98.78% (484 of 490)   26 of 30 and 14 of 20 (bars 26 and 14)
 ============ ===================== ===================== ==============================================
 
-The coverage figures come from ``make coverage-tile`` and ``make coverage-top`` on the bench of commit ed249ba, and
-the top's mutant figures from ``signoff run signoff/npu_top.toml --only mutants`` on the bench just before it, both
-before the last two changes to the top's RTL; the top's sign-off run repeats them on the frozen RTL. No
+The tile's figures come from its recorded sign-off run at freeze. The top's come from ``signoff run
+signoff/npu_top.toml --only lock,design,bench,coverage,mutants`` on the frozen RTL (4 jobs, 18 minutes), which passed
+all five checks. No
 coverage exclusion is listed: both levels are above 90% without one. Coverage now runs in CI with the bench.
 
 The top's control mutants pass exactly at the bar. The survivors were each traced to a change that no port shows
