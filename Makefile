@@ -20,7 +20,7 @@ include $(sort $(wildcard tests/*.mk))
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := check-floorplan-tile-final check-floorplan-top-final vt-share scan-shift-tile scan-shift-top fourstate flat-timing \
-  idle-power-tile idle-power-top ir-report-tile ir-report-top check-keepout-top coverage-tile coverage-top
+  idle-power-tile idle-power-top ir-report-tile ir-report-top check-keepout-top clock-report-top coverage-tile coverage-top
 
 .PHONY: signoff handoff
 signoff: tile-views top-final
