@@ -8,12 +8,18 @@ set keepout [pll_keepout]
 set pin_depth 0.3
 
 # PLL PORTS
-# The reference clock sits on the south edge straight under REFCLK, on the same M5 track, so that its
-# route runs up the keep-out's south corridor. The configuration ports get input buffers, which may not
-# stand in the keep-out, so they go east of it with the AXI ports, and only the buffers' outputs, nets
-# of the PLL's own pins, enter the keep-out.
+# Each sits on the south edge straight under its PLL pin, on the same M5 track, so that its route
+# runs up the keep-out's south corridor. They keep no port buffer (pll_ports.tcl): one outside the
+# keep-out left the net to enter it from the side, where the routing blockage leaves no gap.
 set pll_ports {
   pll_ref_clk REFCLK
+  pll_cfg_en EN
+  pll_cfg_mult[0] MULT[0]
+  pll_cfg_mult[1] MULT[1]
+  pll_cfg_mult[2] MULT[2]
+  pll_cfg_mult[3] MULT[3]
+  pll_cfg_mult[4] MULT[4]
+  pll_cfg_mult[5] MULT[5]
 }
 set pll [$block findInst u_pll]
 if {$pll eq "NULL"} {
@@ -34,9 +40,9 @@ set west_high [expr {$die_height - 5.0}]
 set west_ports [get_ports {ifm_in_* wgt_in_* ofm_out_* stream_clk scan_* test_mode}]
 set_io_pin_constraint -pin_names $west_ports -region left:$west_low-$west_high
 
-# AXI, INTERRUPT, RESET AND PLL CONFIGURATION
+# AXI, INTERRUPT AND RESET
 # South edge east of the keep-out, under the west column and the first tile column.
 set south_low [expr {[lindex $keepout 2] + 2.0}]
 set south_high 200.0
-set south_ports [get_ports {s_axi_* irq rst_n pll_cfg_*}]
+set south_ports [get_ports {s_axi_* irq rst_n}]
 set_io_pin_constraint -pin_names $south_ports -region bottom:$south_low-$south_high
