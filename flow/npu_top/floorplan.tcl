@@ -99,10 +99,15 @@ lassign [pin_span $pll {REFCLK EN MULT*}] south_x0 - south_x1 south_y1
 set south_corridor [list [expr {$south_x0 - $corridor_margin}] 0.0 [expr {$south_x1 + $corridor_margin}] [expr {$south_y1 + $corridor_margin}]]
 lassign [pin_span $pll {CLKOUT LOCK}] east_x0 east_y0 - east_y1
 set east_corridor [list [expr {$east_x0 - $corridor_margin}] [expr {$east_y0 - $corridor_margin}] [lindex $keepout 2] [expr {$east_y1 + $corridor_margin}]]
+# EN also clears the lock synchronizer east of the keep-out, so its net leaves the south corridor eastward
+# along the band under the PLL, on M4.
+set south_exit [list $south_x0 [expr {$south_y1 - 6.0}] [lindex $keepout 2] [expr {$south_y1 - 2.0}]]
 
 foreach layer_name {M1 M2 M3 M4 M5} {
   set holes {}
-  if {$layer_name in {M4 M5}} {
+  if {$layer_name eq "M4"} {
+    set holes [list $south_corridor $east_corridor $south_exit]
+  } elseif {$layer_name eq "M5"} {
     set holes [list $south_corridor $east_corridor]
   }
   block_keepout_layer $layer_name $keepout $holes
