@@ -97,6 +97,11 @@ foreach entry $::clock_port_buffers {
 }
 estimate_parasitics -placement
 
+# CLONED TAPS
+source $::env(TOP_FLOW_DIR)/clock_eco.tcl
+undo_tap_clones
+estimate_parasitics -placement
+
 # TILE TARGET
 # The tiles' registers are clocked at the tile pin plus the tile's own insertion, midway between the
 # shortest and the longest clock path that the tile's slow view states.
@@ -182,6 +187,11 @@ set_false_path -hold -to [get_ports -quiet {s_axi_awready s_axi_wready s_axi_bre
 set_false_path -hold -from [get_ports -quiet {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
 repair_timing_helper -hold
 detailed_placement
+if {[undo_tap_clones] > 0} {
+  estimate_parasitics -placement
+  repair_timing_helper -hold
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
