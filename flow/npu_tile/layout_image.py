@@ -3,29 +3,34 @@ import argparse
 import klayout.db as db
 import klayout.lay as lay
 
-parser = argparse.ArgumentParser(description="PNG of a tile from the dump of scripts/dump_layout.tcl")
+parser = argparse.ArgumentParser(description="PNG of a block from the dump of scripts/dump_layout.tcl")
 parser.add_argument("--dump", required=True)
 parser.add_argument("--gds", help="routed GDS; its signal layers replace the cells in the picture")
 parser.add_argument("--png", required=True)
+parser.add_argument("--own-wires", action="store_true",
+                    help="draw only the wires of the top cell, not those inside hardened blocks")
 parser.add_argument("--pixels", type=int, default=600)
 arguments = parser.parse_args()
 
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("tile")
-names = ("DIE", "CELLS", "TAPS", "MACROS", "M2", "M3", "M4", "M5", "M6", "PINS")
+names = ("DIE", "CELLS", "TAPS", "MACROS", "M2", "M3", "M4", "M5", "M6", "M7", "PINS")
 layers = {name: layout.layer(db.LayerInfo(number, 0, name)) for number, name in enumerate(names, 1)}
 
 # ROUTING LAYERS
-# The kit's GDS numbers of M2 to M6.
+# The kit's GDS numbers of M2 to M7.
 if arguments.gds:
     routed = db.Layout()
     routed.read(arguments.gds)
     scale = db.ICplxTrans(routed.dbu / layout.dbu)
-    for name, number in (("M2", 20), ("M3", 30), ("M4", 40), ("M5", 50), ("M6", 60)):
+    for name, number in (("M2", 20), ("M3", 30), ("M4", 40), ("M5", 50), ("M6", 60), ("M7", 70)):
         source = routed.find_layer(number, 0)
         if source is not None:
-            wires = db.Region(routed.top_cell().begin_shapes_rec(source))
+            if arguments.own_wires:
+                wires = db.Region(routed.top_cell().shapes(source))
+            else:
+                wires = db.Region(routed.top_cell().begin_shapes_rec(source))
             top.shapes(layers[name]).insert(wires.transformed(scale))
 
 
@@ -65,6 +70,7 @@ styles = [
     ("M4", 0xd08030, 0xd08030, 0),
     ("M5", 0xb04040, 0xb04040, 0),
     ("M6", 0x8050a0, 0x8050a0, 0),
+    ("M7", 0x40a0a0, 0x40a0a0, 0),
     ("PINS", 0xd00000, 0xd00000, 0),
 ]
 for name, frame, fill, pattern in styles:

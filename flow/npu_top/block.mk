@@ -18,6 +18,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_W
 TILE_BASE ?= $(abspath $(BUILD)/npu_tile/orfs/results/asap7/npu_tile/base)
 TILE_STAGE ?= 3_place
 TILE_ABSTRACT_WORK = $(TOP_WORK)/tile_abstract
+TILE_ABSTRACT_OUT = $(BUILD)/npu_tile/views
 TILE_ABSTRACT_RESULTS = $(TILE_ABSTRACT_WORK)/results/asap7/npu_tile/base
 TILE_ABSTRACT_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/npu_tile/config.mk) \
   WORK_HOME=$(TILE_ABSTRACT_WORK) ABSTRACT_SOURCE=$(TILE_STAGE) NUM_CORES=$(TOP_THREADS)
@@ -32,9 +33,9 @@ top-tile-abstract:
 	TILE_TIMING_VIEWS=1 $(TILE_ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
 	TILE_TIMING_VIEWS=1 $(TILE_ABSTRACT_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  do-generate_abstract
-	mkdir -p $(BUILD)/npu_tile/views
+	mkdir -p $(TILE_ABSTRACT_OUT)
 	cp $(TILE_ABSTRACT_RESULTS)/npu_tile.lef $(TILE_ABSTRACT_RESULTS)/npu_tile_slow.lib $(TILE_ABSTRACT_RESULTS)/npu_tile_fast.lib \
-	  $(TILE_ABSTRACT_RESULTS)/npu_tile_typ.lib $(BUILD)/npu_tile/views/
+	  $(TILE_ABSTRACT_RESULTS)/npu_tile_typ.lib $(TILE_ABSTRACT_OUT)/
 
 # The top's synthesis and placement read the tile's timing views, so they are written first when the
 # tile's database is newer.
@@ -67,34 +68,50 @@ top-early: $(BUILD)/npu_top/synth.v
 	signoff run signoff/npu_top.toml --early $(BUILD)/npu_top/synth.v --out $(BUILD)/signoff_early_top
 
 # SIGN-OFF BUILD
-# The whole top from synthesis to GDS against the routed tile's views, with the tile's GDS merged in.
-# It runs again from the start when the content of its inputs changes: the tile's views and GDS, the
-# top's RTL and constraints, its flow scripts and its settings.
+# The whole top from synthesis to GDS, with the tile's GDS merged in. Synthesis, floorplan and placement
+# read the tile's views written from its clock tree database, so that they can run while the tile routes;
+# the abstract is the same as the routed tile's. The clock tree, routing and finishing read the routed
+# tile's views, since the top's registers are balanced to the tile's insertion that they state. Each part
+# runs at a fixed thread count, so that it repeats exactly. The build runs again from the start when the
+# content of its inputs changes: the tile's views and GDS, the top's RTL and constraints, its flow scripts
+# and its settings.
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/npu_top/final
 TOP_FINAL_VIEWS := $(abspath $(BUILD))/npu_tile/views/routed
-TOP_FINAL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-  FLOW_VARIANT=final NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  TILE_ABSTRACT_DIR=$(TOP_FINAL_VIEWS) TILE_GDS=$(abspath $(BUILD))/npu_tile/final.gds
+TOP_EARLY_VIEWS := $(abspath $(BUILD))/npu_tile/views/cts
+TOP_EARLY_THREADS := 6
+TOP_FINAL_THREADS := 12
+TOP_FINAL_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+  FLOW_VARIANT=final DONT_USE_CELLS='$(TOP_DONT_USE)' TILE_GDS=$(abspath $(BUILD))/npu_tile/final.gds
+TOP_EARLY_ORFS = $(TOP_FINAL_MAKE) NUM_CORES=$(TOP_EARLY_THREADS) TILE_ABSTRACT_DIR=$(TOP_EARLY_VIEWS)
+TOP_FINAL_ORFS = $(TOP_FINAL_MAKE) NUM_CORES=$(TOP_FINAL_THREADS) TILE_ABSTRACT_DIR=$(TOP_FINAL_VIEWS)
 TOP_FINAL_INPUTS = $(TOP_FINAL_VIEWS)/npu_tile.lef $(BUILD)/npu_tile/final.gds \
-  $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/npu_tile_$(corner).lib) \
+  $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/npu_tile_$(corner).lib $(TOP_EARLY_VIEWS)/npu_tile_$(corner).lib) \
+  $(TOP_EARLY_VIEWS)/npu_tile.lef \
   $(foreach unit,npu_pkg npu_top npu_clock_root npu_clock_mux npu_clock_gate npu_sync npu_reset_ctrl npu_axi_regs \
     npu_sequencer npu_ingress npu_egress npu_credit_counter npu_flit_fifo,rtl/$(unit).sv) \
   constraints/npu_top.func.sdc $(sort $(wildcard flow/npu_top/*.tcl flow/lib/*.tcl)) flow/npu_top/config.mk \
   views/npu_pll.lef views/npu_pll_ss.lib views/npu_pll_ff.lib
 
+# The tile's views from its clock tree database, written as top-tile-abstract writes them.
+$(TOP_EARLY_VIEWS)/npu_tile.lef: $(TILE_RESULTS)/4_cts.odb
+	$(MAKE) --no-print-directory top-tile-abstract TILE_STAGE=4_cts TILE_ABSTRACT_WORK=$(TOP_WORK)/tile_abstract_cts \
+	  TILE_ABSTRACT_OUT=$(TOP_EARLY_VIEWS)
+
 .PHONY: top-final
 top-final: $(BUILD)/npu_top/final.odb
 
-$(TOP_WORK)/stamps/final.sha: $(TILE_BUILD)/views/routed/npu_tile.lef FORCE
+$(TOP_WORK)/stamps/final.sha: $(TILE_BUILD)/views/routed/npu_tile.lef $(TOP_EARLY_VIEWS)/npu_tile.lef FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(TOP_FINAL_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "npu_top: sign-off build inputs changed"; fi
 
+# The two abstracts must agree, since the placement of one is routed against the other.
 $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_WORK)/stamps/final.sha
-	$(TOP_FINAL_ORFS) clean_all
-	$(TOP_FINAL_ORFS) synth
-	$(TOP_FINAL_ORFS) floorplan
-	$(TOP_FINAL_ORFS) place
+	cmp $(TOP_EARLY_VIEWS)/npu_tile.lef $(TOP_FINAL_VIEWS)/npu_tile.lef
+	$(TOP_EARLY_ORFS) clean_all
+	$(TOP_EARLY_ORFS) synth
+	$(TOP_EARLY_ORFS) floorplan
+	$(TOP_EARLY_ORFS) place
 	$(TOP_FINAL_ORFS) cts
 	$(TOP_FINAL_ORFS) route
 	$(TOP_FINAL_ORFS) finish
@@ -127,3 +144,11 @@ $(BUILD)/npu_top/views/npu_top.lef: $(BUILD)/npu_top/final.odb
 	  do-generate_abstract
 	cp $(foreach corner,slow typ fast,$(TOP_VIEWS_RESULTS)/npu_top_$(corner).lib) $(@D)/
 	cp $(TOP_VIEWS_RESULTS)/npu_top.lef $@
+
+# PICTURE
+# The routed top with its own wires from its GDS; the tiles are drawn as blocks.
+.PHONY: top-image
+top-image: $(BUILD)/npu_top/final.odb
+	LAYOUT_ODB=$< LAYOUT_DUMP=$(BUILD)/npu_top/final.dump openroad -no_init -exit scripts/dump_layout.tcl
+	$(PYTHON_EXE) flow/npu_tile/layout_image.py --dump $(BUILD)/npu_top/final.dump --gds $(BUILD)/npu_top/final.gds \
+	  --own-wires --pixels 1000 --png $(BUILD)/npu_top/final.png
