@@ -60,8 +60,12 @@ set_output_delay {*}$axi_outside -clock_fall -fall -max 909 -add_delay [get_port
 set_output_delay {*}$axi_outside -clock_fall -fall -min 0 -add_delay [get_ports s_axi_aclk]
 
 # TEST PORTS
-# functional mode: the tester holds test mode and scan enable low
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+# functional mode: the tester holds test mode and scan enable low. The flow reads this file with both
+# ports free, so that it buffers their nets (scan_en reaches every scan flop of the top) and repairs hold
+# on the shift paths too.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
 
 # The scan clock stops at the root mux in this mode. It is created for sign-off alone: OpenSTA counts
 # it on every register behind the mux whatever the case analysis, which the flow's guard refuses.

@@ -143,6 +143,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   $port disconnect
   $port connect [[$previous findITerm Y] getNet]
+  # The tile's net keeps the port's name otherwise, and the written netlist then joins it to the port.
+  $net rename "scan_out_${chain}_tile"
   incr returned
 }
 global_connect
