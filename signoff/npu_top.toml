@@ -224,6 +224,25 @@ sources.VDDPLL = [
   ["M9", 41.500, 24.000], ["M9", 41.500, 28.000], ["M9", 41.500, 32.000], ["M9", 41.500, 36.000],
 ]
 
+# STRUCTURE
+# Ports and tile pins that the interface and the tile leave without function (Interface, Registers;
+# the tile's own list of unread mesh ports).
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are selected by address bits 11 to 2; the two low bits are ignored"
+
+[[allow]]
+what = "undriven"
+names = ["u_tile_*.*_n_in_*", "u_tile_*.*_s_in_*", "u_tile_*.*_n_out_credit", "u_tile_*.*_s_out_credit",
+         "u_tile_r*c3.act_e_in_*", "u_tile_r*c3.wgt_e_in_*"]
+reason = "tile inputs that no router of the tile reads (north and south mesh ports, and the east act and wgt inputs) are left unconnected; the tile lists them as unread inputs"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -239,9 +258,23 @@ reason = "test mode bypasses the lock term of both synchronizer clears, and the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["pll_lock"]
+from = ["u_pll.LOCK"]
 gated_by = ["pll_cfg_en"]
 reason = "LOCK comes from the reference clock and is synchronized on the root clock; EN clears the synchronizer while the PLL is off"
+
+[[crossing]]
+scheme = "reset"
+from = ["pll_cfg_en"]
+to = ["u_clock_root.u_lock_sync.first_stage", "u_clock_root.u_lock_sync.sync_out"]
+modes = ["func"]
+reason = "EN low clears both stages of the lock synchronizer, which then restarts from the PLL's next lock"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile_r0c0.scan_in", "u_tile_r1c0.scan_in"]
+modes = ["func"]
+reason = "a chain's input is read only while scan_en is high, in shift mode; in functional mode scan_en holds every scan flop on its D input"
 
 # SCAN
 [[inserted]]
