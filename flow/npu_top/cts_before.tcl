@@ -83,13 +83,16 @@ utl::report "cts_before: [llength $::clock_port_buffers] port buffers held off t
 # REGISTER TAPS
 # The gates are fed straight from the root mux and the tiles straight from the array gate, so the top's
 # registers hang on taps of their own. A delay is added on each tap after the tree, to meet the tiles'
-# registers (cts_after.tcl). The root's own registers (gate enables and the lock synchronizer) have a
-# tap of their own beside the gates, delayed half as much, so that each enable has time both from its
-# source and to its gate.
+# registers (cts_after.tcl). The gate enables have a tap of their own beside the gates, delayed half as
+# much, so that each enable has time both from its source and to its gate. The lock synchronizer, whose
+# clear comes from the pll_cfg_en port, stays on the core registers' tap: on the enables' tap it was
+# clocked 246 ps before the port registers' mean at SS, against the 45 ps that sign-off allows.
 set gate_pins [list [$array_gate findITerm CLK] [$axi_gate findITerm CLK]]
 set root_pins {}
 foreach iterm [$core_net getITerms] {
-  if {[string match {u_clock_root.*} [[$iterm getInst] getName]] && [$iterm isInputSignal] && [lsearch -exact $gate_pins $iterm] < 0} {
+  set name [[$iterm getInst] getName]
+  if {[string match {u_clock_root.*} $name] && ![string match {u_clock_root.u_lock_sync.*} $name] &&
+      [$iterm isInputSignal] && [lsearch -exact $gate_pins $iterm] < 0} {
     lappend root_pins $iterm
   }
 }
