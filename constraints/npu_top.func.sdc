@@ -66,6 +66,9 @@ set_output_delay {*}$axi_outside -clock_fall -fall -min 0 -add_delay [get_ports 
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
+# Free in the flow, both are timed as synchronous inputs from the registers' mean clock, at half a period.
+set_input_delay {*}$core_outside -max 455 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en}]
 
 # The scan clock stops at the root mux in this mode. It is created for sign-off alone: OpenSTA counts
 # it on every register behind the mux whatever the case analysis, which the flow's guard refuses.
