@@ -69,6 +69,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Free in the flow, both are timed as synchronous inputs from the registers' mean clock, at half a period.
 set_input_delay {*}$core_outside -max 455 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en}]
+# In the flow alone, test mode is kept out of timing repair: it selects the root clock, so its paths run
+# through the clock network to the forwarded clock ports, and repair spent 770 rounds on them. Its net
+# is still buffered for slew. Sign-off holds it by case analysis above, where no such path exists.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -from [get_ports test_mode]
+}
 
 # The scan clock stops at the root mux in this mode. It is created for sign-off alone: OpenSTA counts
 # it on every register behind the mux whatever the case analysis, which the flow's guard refuses.
