@@ -66,14 +66,15 @@ set_output_delay {*}$axi_outside -clock_fall -fall -min 0 -add_delay [get_ports 
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
-# Free in the flow, both are timed as synchronous inputs from the registers' mean clock, at half a period.
-set_input_delay {*}$core_outside -max 455 [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en}]
-# In the flow alone, test mode is kept out of timing repair: it selects the root clock, so its paths run
-# through the clock network to the forwarded clock ports, and repair spent 770 rounds on them. Its net
-# is still buffered for slew. Sign-off holds it by case analysis above, where no such path exists.
+# In the flow alone, where both ports are free, they are timed from the registers' mean clock with a
+# whole cycle to reach their pins, since the tester holds them for many cycles; at half a cycle,
+# placement repair found 2,125 endpoints missing. Test mode selects the root clock, so its paths also
+# run through the clock network to the forwarded clock ports (-968 ps at stream_clk), where repair
+# spent 770 rounds: those are left out. Sign-off holds both ports by case analysis, where neither path
+# exists.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_false_path -from [get_ports test_mode]
+  set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en}]
+  set_false_path -from [get_ports test_mode] -to [get_ports {stream_clk s_axi_aclk}]
 }
 
 # The scan clock stops at the root mux in this mode. It is created for sign-off alone: OpenSTA counts

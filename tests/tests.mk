@@ -112,11 +112,13 @@ scan-shift-tile: $(SCAN_ODB)
 # target, and the SLVT share of each level and of the whole die from the final netlists.
 .PHONY: check-floorplan-tile-final check-floorplan-top-final vt-share
 check-floorplan-tile-final: $(BUILD)/npu_tile/final.odb
+	mkdir -p $(BUILD)/checks
 	LAYOUT_ODB=$< LAYOUT_DUMP=$(BUILD)/checks/tile_final.dump openroad -no_init -exit scripts/dump_layout.tcl
 	python3 scripts/check_floorplan.py --block npu_tile --dump $(BUILD)/checks/tile_final.dump \
 	  --config flow/npu_tile/config.mk --stage routed
 
 check-floorplan-top-final: $(BUILD)/npu_top/final.odb
+	mkdir -p $(BUILD)/checks
 	LAYOUT_ODB=$< LAYOUT_DUMP=$(BUILD)/checks/top_final.dump openroad -no_init -exit scripts/dump_layout.tcl
 	python3 scripts/check_floorplan.py --block npu_top --dump $(BUILD)/checks/top_final.dump \
 	  --config flow/npu_top/config.mk --stage routed
