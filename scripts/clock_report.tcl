@@ -54,7 +54,8 @@ proc report_group {label pins clock} {
 # TILE PINS
 set failed 0
 set tile_pins {}
-foreach inst [get_cells -quiet u_tile_r*] { lappend tile_pins [sta::find_pin [get_full_name $inst]/clk] }
+# The tiles by their cell: the routed top also has repair cells whose names start with a tile's.
+foreach inst [get_cells -quiet -filter "ref_name == npu_tile" *] { lappend tile_pins [sta::find_pin [get_full_name $inst]/clk] }
 if {[llength $tile_pins] != 8} { puts "FAIL expected eight tile clock pins, found [llength $tile_pins]"; exit 1 }
 puts "corner $corner"
 incr failed [report_group "tile clock pins" $tile_pins clk_core]
