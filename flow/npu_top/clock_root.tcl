@@ -80,7 +80,8 @@ foreach row $rows {
     $inst setLocation $x [$box yMin]
     $inst setPlacementStatus FIRM
     incr placed
-    set x [expr {$x + $width + max($width, int(1.5 * $dbu))}]
+    set gap [expr {int(ceil(1.5 * $dbu / double($site_width))) * $site_width}]
+    set x [expr {$x + $width + max($width, $gap)}]
   }
   if {$placed == [llength $root_cells]} {
     break
