@@ -78,11 +78,41 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   if {[string match u_tile_* $inst] || $inst eq "u_pll"} { continue }
   dict set registers $inst $pin
 }
-foreach inst [concat [all_fanout -from [get_ports $data_inputs] -endpoints_only -only_cells] \
-    [all_fanin -to [get_ports $data_outputs] -startpoints_only -only_cells]] {
-  set name [get_full_name $inst]
-  if {[dict exists $registers $name]} { dict set port_registers $name [dict get $registers $name] }
+# The netlist is walked through combinational cells from each data input forward and from each data
+# output back, stopping at registers and macros.
+set block [ord::get_db_block]
+proc walk_to_registers {nets forward registers} {
+  set found {}
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$forward != [$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      # odb escapes the brackets in a name, the timer's names do not
+      set name [string map {\\ {}} [$inst getName]]
+      if {[dict exists $registers $name]} {
+        dict set found $name 1
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} { continue }
+      foreach other [$inst getITerms] {
+        if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
 }
+set input_nets [lmap name $data_inputs { [$block findBTerm $name] getNet }]
+set output_nets [lmap name $data_outputs { [$block findBTerm $name] getNet }]
+foreach name [concat [walk_to_registers $input_nets 1 $registers] [walk_to_registers $output_nets 0 $registers]] {
+  dict set port_registers $name [dict get $registers $name]
+}
+if {[dict size $port_registers] == 0} { puts "FAIL no port register found"; exit 1 }
 foreach clock {clk_core clk_axi} {
   set port_pins {}
   set all_pins {}
