@@ -139,6 +139,9 @@ foreach line [split $annotation \n] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net in {"" NULL}} continue
   } elseif {[llength [get_ports -quiet $name]]} {
+    # An input port that nothing reads drives no load. Its net has the port's name.
+    set net [get_nets -quiet $name]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] == 0} continue
     set net ""
   } else {
     stop "annotation report names $name, which is no pin or port"
