@@ -425,8 +425,11 @@ def main():
     bench = out_dir / "scan_shift_tb.v"
     write_bench(bench, arguments.top, ports, arguments.clock, chains, lengths, held, arguments.seed, cycles, inversions)
 
-    command = ["verilator", "--binary", "--timing", "-j", str(arguments.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-SPECIFYIGN", "--top-module", "scan_shift_tb", "-Mdir", str(out_dir / "obj")]
+    # Verilator is left to generate the model and make builds it afterwards. With --build, a hierarchical run ends in
+    # "make -j hier_build", which verilates the block once for each of its two rule targets into the same folder and
+    # builds its library from two make processes, so the library can be archived without the block's model class.
+    command = ["verilator", "--cc", "--exe", "--main", "--timing", "-j", str(arguments.jobs), "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-SPECIFYIGN", "--top-module", "scan_shift_tb", "-Mdir", str(out_dir / "obj")]
 
     # Verilator writes the code of a module again for each instance. A hierarchical block is compiled once for all
     # of them, and its wrapper hands its outputs on by nonblocking assignment, which keeps block-to-block links free
@@ -440,9 +443,14 @@ def main():
     if arguments.unoptimized:
         command += ["-CFLAGS", "-O0"]
     command += [str(models), *arguments.model, *arguments.netlist, str(bench)]
-    build = subprocess.run(command, capture_output=True, text=True)
-    (out_dir / "build.log").write_text(build.stdout + build.stderr)
-    if build.returncode != 0:
+    verilate = subprocess.run(command, capture_output=True, text=True)
+    log = verilate.stdout + verilate.stderr
+    if verilate.returncode == 0:
+        build = subprocess.run(["make", "-C", str(out_dir / "obj"), "-f", "Vscan_shift_tb.mk", "-j", str(arguments.jobs)],
+                               capture_output=True, text=True)
+        log += build.stdout + build.stderr
+    (out_dir / "build.log").write_text(log)
+    if verilate.returncode != 0 or build.returncode != 0:
         sys.exit(f"scan_shift: the bench did not build, see {out_dir / 'build.log'}")
     run = subprocess.run([str(out_dir / "obj/Vscan_shift_tb")], capture_output=True, text=True, timeout=1800)
     (out_dir / "run.log").write_text(run.stdout + run.stderr)
