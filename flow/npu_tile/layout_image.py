@@ -10,6 +10,7 @@ parser.add_argument("--png", required=True)
 parser.add_argument("--own-wires", action="store_true",
                     help="draw only the wires of the top cell, not those inside hardened blocks")
 parser.add_argument("--pixels", type=int, default=600)
+parser.add_argument("--height", type=int, help="picture height in pixels, the width's by default")
 arguments = parser.parse_args()
 
 layout = db.Layout()
@@ -84,4 +85,4 @@ for name, frame, fill, pattern in styles:
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(arguments.png, arguments.pixels, arguments.pixels)
+view.save_image(arguments.png, arguments.pixels, arguments.height or arguments.pixels)

@@ -151,4 +151,4 @@ $(BUILD)/npu_top/views/npu_top.lef: $(BUILD)/npu_top/final.odb
 top-image: $(BUILD)/npu_top/final.odb
 	LAYOUT_ODB=$< LAYOUT_DUMP=$(BUILD)/npu_top/final.dump openroad -no_init -exit scripts/dump_layout.tcl
 	$(PYTHON_EXE) flow/npu_tile/layout_image.py --dump $(BUILD)/npu_top/final.dump --gds $(BUILD)/npu_top/final.gds \
-	  --own-wires --pixels 1000 --png $(BUILD)/npu_top/final.png
+	  --own-wires --pixels 1000 --height 450 --png $(BUILD)/npu_top/final.png
