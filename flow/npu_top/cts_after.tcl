@@ -175,8 +175,10 @@ detailed_placement
 # Repair cloned the array tap's buffer onto five far registers, whose clock then skipped the tap's delay
 # and arrived 140 ps early at FF (hold -71 ps at the tiles' rst_n pins). Cloning ignores held cells, so
 # it is switched off from the tree on (grt_before.tcl for global routing).
-# Global connection skips held cells, so the tree's cells get their supplies first.
+# Global connection skips held cells, so the tree's cells get their supplies first. The parasitics are
+# estimated again after it, or repair stops (EST-0104).
 global_connect
+estimate_parasitics -placement
 set_dont_touch [get_cells -quiet {clkbuf_* clkdelay_* clkload* *.u_icg}]
 set ::env(SKIP_GATE_CLONING) 1
 
