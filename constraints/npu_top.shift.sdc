@@ -36,13 +36,6 @@ set_input_delay {*}$scan_outside -min 0 $synchronous_inputs
 set_output_delay {*}$scan_outside -max 5000 $synchronous_outputs
 set_output_delay {*}$scan_outside -min 0 $synchronous_outputs
 
-# Scan enable holds every scan flop on SI in this mode, so the functional inputs reach only D pins that
-# no edge captures, and their hold is not judged. Their setup stays bounded as above.
-set functional_inputs [get_ports {ifm_in_data* ifm_in_valid wgt_in_data* wgt_in_valid ofm_out_ready s_axi_awaddr*
-                                  s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr*
-                                  s_axi_arvalid s_axi_rready}]
-set_false_path -hold -from $functional_inputs
-
 # Each edge of both forwarded clocks is judged against the clock edge that launches it.
 set clock_outputs [get_ports {stream_clk s_axi_aclk}]
 set_output_delay {*}$scan_outside -rise -max 5000 $clock_outputs
