@@ -176,7 +176,8 @@ set_propagated_clock [all_clocks]
 # except those SE pins, which the gate passes the clock for at either value.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports test_mode]
-  set frontier [list [list [get_nets -of_objects [get_ports test_mode]] 1]]
+  # the port's net has the port's name (get_nets takes no port)
+  set frontier [list [list [get_nets test_mode] 1]]
   set held 0
   while {[llength $frontier]} {
     lassign [lindex $frontier 0] net value
