@@ -8,11 +8,14 @@ zeros, so a PE spends its cycles only on nonzero weights.
 
 ![Top placement: the PLL in the south-west corner, the top's logic in the west column and the eight tiles](runs/img/place-top-tile.png)
 
-**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The tile is signed off: its whole recorded
-run gave `SIGNOFF PASS npu_tile` with 27 checks passed, and its pending list is empty
-(runs/route-tile-pes3-141-b.rst). The top's sign-off build (clock tree, routing, GDS) and its whole sign-off run are
-in progress, and the figures below that name no top run are still open. The tile's DRC ran on 45 of the 225
-windows that the tool draws.
+**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The tile is signed off: a clean rebuild
+repeated run route-tile-pes3-141-b exactly, and its whole run gave `SIGNOFF PASS npu_tile` with 28 checks passed
+(runs/route-top-first.rst). The top has been routed to GDS once and run whole through `signoff` (run
+route-top-first): all checks but drc and mutants have reported, and electrical, slack, clocks and ir fail. Its misses stand in `signoff/pending` with their figures. The flow changes made for
+them (commits dc1bde1 to c7e7d7e) have not been through a complete build of the top yet: the second build was
+stopped in its clock tree step so that the whole sign-off run had the machine, and the figures below come from
+the first build.
+The DRC of both levels ran on the windows that the tool draws, not on the whole die.
 
 ## Targets and measured results
 
@@ -21,21 +24,23 @@ windows that the tool draws.
 | core clock, tile, setup at SS with 5% OCV | 909 ps | +0.4 ps routed and extracted, SIGNOFF PASS | route-tile-pes3-141-b | 642a7e5 |
 | hold, tile | no violation | +3.5 ps, sign-off | route-tile-pes3-141-b | 642a7e5 |
 | tile port budgets and clock pin slew | the specification's | met, sign-off (clock pin slew under 60 ps at TT) | route-tile-pes3-141-b | 642a7e5 |
-| core clock, top, setup at SS | 909 ps | +1.8 ps placed with scan on the routed tile's views | top-clock-tree-dev | c7dd716 |
-| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 586 to 610 ps at SS (24 ps apart), taps within 12 ps of the target (placement RC) | top-clock-tree-dev | 41dcdf2 |
+| core clock, top, setup at SS | 909 ps | -19.9 ps routed and extracted (108 endpoints, from ofm_out_ready), a listed miss | route-top-first | f42c0a0 |
+| hold, top | no violation | -35.6 ps (func, SS, register to SI), -85.8 ps (shift, scan_in[9]), and the AXI inputs' hold in shift mode (-162 ps in the trial), listed misses | route-top-first, route-top-trial | f42c0a0 |
+| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 486 to 519 ps at SS (33 ps skew) and 307 to 336 ps at FF; top registers 719 ps mean at SS against 694 ps in the tiles; the lock synchronizer 294 ps before the port registers' mean, a listed miss | route-top-first, `make clock-report-top` | f42c0a0 |
 | tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 45 of 225 windows drawn | route-tile-pes3-141-b | 642a7e5 |
-| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile, 7,368 flops; shift simulation through the routed tile passed and failed on a broken copy; top open | route-tile-pes3-141-b, `make scan-shift-tile` | 642a7e5 |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc running | route-top-first | f42c0a0 |
+| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile (7,368 flops), 10 at the top (8 through the tiles, 1,134 and 1,135 flops in the top's own); shift simulation through both routed levels passed and failed on a broken copy | route-top-first, `make scan-shift-tile scan-shift-top` | f42c0a0 |
 | MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | bench `+test=workload` | c7dd716 |
 | broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | `make whitebox` | ceb82a1 |
 | tile utilization | 53% on the routed tile | 51.8% routed | route-tile-pes3-141-b | 642a7e5 |
 | top aspect ratio | 2.3:1 | 697.2 x 303.12 um, 2.300:1 | rtl-freeze | c7dd716 |
 | channels between tiles | at most 12 um | 10.008 um | rtl-freeze | c7dd716 |
-| SLVT share | at most 32% | tile 10.0% (clock tree), top 6.7% (placed) | cts-tile-pes3-141, place-top-scan | 1547592, 5313604 |
-| cells | about 206,000 | about 492,000 (tile 58,882 synthesized), a listed miss | synth-tile-first, route-tile-pes3-141-b | miss, listed |
-| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.675% VDD, 0.670% VSS at 50.9 mW; top open | route-tile-pes3-141-b | 642a7e5 |
-| idle standard-cell power | at most 15% of full load | tile 4.66% (1.033 of 22.19 mW); top open | `make idle-power-tile` | 642a7e5 |
+| SLVT share | at most 32% | tile 10.8%, top 8.8%, whole die 10.8% (routed) | route-top-first, `make vt-share` | f42c0a0 |
+| cells | about 206,000 | 495,427 routed (tile 59,998, top 15,443), a listed miss | route-top-first, `make vt-share` | miss, listed |
+| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.675% VDD, 0.670% VSS at 50.9 mW; top 1.621% VDD, 2.054% VSS (a listed miss), VDDPLL 0.475% | route-tile-pes3-141-b, route-top-first, `make ir-report-top` | 642a7e5, f42c0a0 |
+| idle standard-cell power | at most 15% of full load | tile 4.66% (1.033 of 22.19 mW); die 5.14% (9.463 of 184.16 mW) | `make idle-power-tile idle-power-top` | 642a7e5, f42c0a0 |
 | line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | rtl-freeze | ed249ba |
-| flat timing across both levels | setup and hold met | open | none | open |
+| flat timing across both levels | setup and hold met | func SS setup -19 ps, hold -36 ps (SS) and -15 ps (FF), all on the top's own paths; inside the tiles setup +23 ps, hold +28 ps (SS) and +3 ps (FF); shift mode running | route-top-first, `make flat-timing` | f42c0a0 |
 
 The cell count is about twice the plan's. The flop scratchpads of the PE have the planned sizes and ports, but their
 two write and four read ports map to about 13,000 cells a PE in ASAP7. Three PEs a tile, the lowest count the
