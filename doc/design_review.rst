@@ -11,7 +11,7 @@ the ports that their network's traffic uses (no router turns a flit north or sou
 in every router mode with the router modes sent to all eight tiles, each tile's ``rst_n`` comes from its own reset
 register and is registered again at the tile's pin, a tile has three PEs instead of four, and the register clock is
 a clock gate passing every second core pulse, with both clocks forwarded. The rows describe the design with these
-changes. V4 is open, and V5, V7 and V8 are open in part, as their rows say.
+changes. V4 is open, and V5 and V8 are open in part, as their rows say.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +175,8 @@ changes. V4 is open, and V5, V7 and V8 are open in part, as their rows say.
        against the registers' mean clock arrival, and it lists no forwarded stream clock, so a generated clock
        on port ``stream_clk`` would time them against the pin instead. The residual d stays, and the row stays
        open.
-     - Sign-off port budgets at the top: not yet run
+     - Sign-off at the top, run route-top-first: the port budgets pass the sdc check, and the stream inputs
+       miss setup by up to 19.9 ps (``ofm_out_ready``), a listed miss
    * - V5
      - The plan's reset chain cleared the core logic at n + 3 against the interface's n + 4, so a write could
        complete at the edge of the clear. An idle reset (gate closed) entered reset one edge later than a
@@ -204,7 +205,8 @@ changes. V4 is open, and V5, V7 and V8 are open in part, as their rows say.
      - The constraints define ``clk_axi`` with ``-edges {1 2 5}``. Both documents give the high time as the
        PLL's high phase, 454.5 ps at the 50% that its model and constraints take (its views give no duty), less
        the tree and pad distortion. The minimum high time at the pin waits for the routed top.
-     - Sign-off pulse width at the top: not yet run
+     - Sign-off pulse width at the top, run route-top-first: met in both modes at every corner (worst slack
+       288 ps at SS)
    * - V8
      - Both protocol models still have the router Y step and a north input, which the design no longer has. The
        injection row choice, the drop with credit and the three-input psm router are not modelled, and a flit
