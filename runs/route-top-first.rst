@@ -85,7 +85,43 @@ VSS drop 2.054%                     at tile r0c3, 0.054 points over the top's 2%
 Project checks
 --------------
 
-See the README targets table for the figures of the project checks.
+Each target ran on the routed databases after the ECO, with ``-o`` on the layout files so that make did not
+rebuild them.
+
+=============================== ======= ======================================================================
+target                          result  figures
+=============================== ======= ======================================================================
+check-floorplan-top-final       PASS    aspect 2.300, widest channel 10.008 um, keep-out clean and blocked,
+                                        10 chains, 2,269 of 2,269 top scan flops on a chain
+check-floorplan-tile-final      PASS    7,368 of 7,368 scan flops on a chain, no chain ends on a synchronizer
+vt-share                        PASS    SLVT tile 10.8%, top 8.8%, whole die 10.8% of 495,427 cells
+check-keepout-top               PASS    no cell and no foreign signal wire in the PLL keep-out
+clock-report-top                PASS    tile pins 486.4 to 519.4 ps at SS, 307.1 to 336.0 ps at FF; core port
+                                        registers 425.6 to 775.6 ps at SS (mean 706.9); AXI port registers
+                                        795.5 to 802.5 ps
+clock-report-selftest           PASS    fails on a copy whose tile r0c0 has no clock
+scan-shift-tile, scan-shift-top PASS    every chain shifts; each fails on its broken copy (82 mismatches at
+                                        the top)
+fourstate                       PASS    fails on a forced unknown
+idle-power-tile, idle-power-top PASS    tile 4.66% (1.033 of 22.19 mW), die 5.14% (9.463 of 184.16 mW)
+ir-report-tile                  PASS    VDD 0.675%, VSS 0.670% (tile 1%)
+ir-report-top                   FAIL    VDD 1.621%, VSS 2.054%, VDDPLL 0.475% (top 2%)
+flat-timing                     FAIL    func SS: setup -19 ps on 24 paths from the top into tile r1c0's
+                                        activation router, hold -36 ps on the top's own paths; func FF: hold
+                                        -15 ps; inside the tiles setup +23 ps, hold +28 ps (SS), +3 ps (FF).
+                                        Shift mode not measured: the script stops on the reset synchronizers'
+                                        inputs, which the shift SDC bounds by a maximum delay alone
+coverage-tile, coverage-top     PASS    in the whole runs: coverage 3 of 3 at both levels
+=============================== ======= ======================================================================
+
+Four of these targets failed on their first run on a routed top for faults of their own, which were fixed
+before the figures above: ``check-floorplan-*-final`` made no folder for its dump, the clock report took tie cells
+named after a tile for tiles and called ``all_fanout``, which this OpenROAD lacks, ``scan-shift-top`` did not link
+its hierarchical Verilator bench, and flat timing counted unread input ports as unannotated and passed a port where
+``get_nets`` takes none. The flat timing self-test still passes its 2 good cases and fails its 11 faulty ones.
+
+Flat timing finds what the top's own run cannot: the paths into tile r1c0's activation router end 19 ps late at
+SS, while the tile's Liberty view gives the top slack on them.
 
 .. image:: img/route-top-first.png
 
