@@ -109,8 +109,8 @@ ir-report-top                   FAIL    VDD 1.621%, VSS 2.054%, VDDPLL 0.475% (t
 flat-timing                     FAIL    func SS: setup -19 ps on 24 paths from the top into tile r1c0's
                                         activation router, hold -36 ps on the top's own paths; func FF: hold
                                         -15 ps; inside the tiles setup +23 ps, hold +28 ps (SS), +3 ps (FF).
-                                        Shift mode not measured: the script stops on the reset synchronizers'
-                                        inputs, which the shift SDC bounds by a maximum delay alone
+                                        Shift mode: setup +4.24 ns, hold -109 ps (SS, 156 endpoints) and
+                                        -65 ps (FF) on the top's own paths, +28 and +3 ps inside the tiles
 coverage-tile, coverage-top     PASS    in the whole runs: coverage 3 of 3 at both levels
 =============================== ======= ======================================================================
 
@@ -118,7 +118,10 @@ Four of these targets failed on their first run on a routed top for faults of th
 before the figures above: ``check-floorplan-*-final`` made no folder for its dump, the clock report took tie cells
 named after a tile for tiles and called ``all_fanout``, which this OpenROAD lacks, ``scan-shift-top`` did not link
 its hierarchical Verilator bench, and flat timing counted unread input ports as unannotated and passed a port where
-``get_nets`` takes none. The flat timing self-test still passes its 2 good cases and fails its 11 faulty ones.
+``get_nets`` takes none. In shift mode it now takes test mode and the two resets as launched by the scan clock,
+as the functional SDC does for the resets, since the shift SDC bounds them by a maximum delay alone and the
+clock gates' SE pins and the synchronizers' first stages otherwise read as unconstrained endpoints. The flat
+timing self-test still passes its 2 good cases and fails its 11 faulty ones; it has no shift-mode case.
 
 Flat timing finds what the top's own run cannot: the paths into tile r1c0's activation router end 19 ps late at
 SS, while the tile's Liberty view gives the top slack on them.

@@ -197,9 +197,11 @@ if {$mode eq "shift"} {
     }
   }
   puts "test_mode held at $held pins beside the clock gates' SE"
-  # The port then drives the gates' SE pins and the reset synchronizers' inputs, which need a clock to be
-  # timed: it is taken as launched by the scan clock.
-  set_input_delay -clock clk_scan 0 [get_ports test_mode]
+  # The port then drives the gates' SE pins, which need a clock to be timed: it is taken as launched by
+  # the scan clock. So are the two resets, which the shift SDC bounds by a maximum delay alone, as the
+  # functional SDC gives them their own clock at no delay; otherwise the synchronizers' first stages
+  # read as unconstrained endpoints.
+  set_input_delay -clock clk_scan 0 [get_ports {test_mode rst_n s_axi_aresetn}]
 }
 
 # The kit's SRAM views are typical only, so their delays carry 10% either way, as in the tile's

@@ -40,7 +40,7 @@ The DRC of both levels ran on the windows that the tool draws, not on the whole 
 | static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.675% VDD, 0.670% VSS at 50.9 mW; top 1.621% VDD, 2.054% VSS (a listed miss), VDDPLL 0.475% | route-tile-pes3-141-b, route-top-first, `make ir-report-top` | 642a7e5, f42c0a0 |
 | idle standard-cell power | at most 15% of full load | tile 4.66% (1.033 of 22.19 mW); die 5.14% (9.463 of 184.16 mW) | `make idle-power-tile idle-power-top` | 642a7e5, f42c0a0 |
 | line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | rtl-freeze | ed249ba |
-| flat timing across both levels | setup and hold met | func SS setup -19 ps on 24 paths from the top into tile r1c0's activation router, which the top's view of the tile passes, and hold -36 ps (SS) and -15 ps (FF) on the top's own paths; inside the tiles setup +23 ps, hold +28 ps (SS) and +3 ps (FF); shift mode not measured: the script stops on the two reset synchronizers' inputs, which the shift SDC bounds by a maximum delay alone, as unconstrained endpoints | route-top-first, `make flat-timing` | f42c0a0 |
+| flat timing across both levels | setup and hold met | func SS setup -19 ps on 24 paths from the top into tile r1c0's activation router, which the top's view of the tile passes, and hold -36 ps (SS) and -15 ps (FF) on the top's own paths; inside the tiles setup +23 ps, hold +28 ps (SS) and +3 ps (FF); shift mode setup +4.24 ns, hold -109 ps (SS) and -65 ps (FF) on the top's own paths, +28 ps and +3 ps inside the tiles | route-top-first, `make flat-timing` | f42c0a0 |
 
 The cell count is about twice the plan's. The flop scratchpads of the PE have the planned sizes and ports, but their
 two write and four read ports map to about 13,000 cells a PE in ASAP7. Three PEs a tile, the lowest count the
