@@ -60,25 +60,8 @@ set_output_delay {*}$axi_outside -clock_fall -fall -max 909 -add_delay [get_port
 set_output_delay {*}$axi_outside -clock_fall -fall -min 0 -add_delay [get_ports s_axi_aclk]
 
 # TEST PORTS
-# functional mode: the tester holds test mode and scan enable low. The flow reads this file with both
-# ports free, so that it buffers their nets (scan_en reaches every scan flop of the top) and repairs hold
-# on the shift paths too.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
-}
-# In the flow alone, where both ports are free, they are timed from the registers' mean clock with a
-# whole cycle to reach their pins, since the tester holds them for many cycles; at half a cycle,
-# placement repair found 2,125 endpoints missing. Test mode selects the root clock, so its paths also
-# run through the clock network to the forwarded clock ports (-968 ps at stream_clk), where repair
-# spent 770 rounds: those are left out. Its paths to the clock gates' SE pins start from the clock's
-# source, not from the registers' mean clock (-184 ps after the tree), so they get a core cycle from
-# the port instead. Sign-off holds both ports by case analysis, where none of these paths exists.
-if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en}]
-  set_false_path -from [get_ports test_mode] -to [get_ports {stream_clk s_axi_aclk}]
-  set_max_delay -ignore_clock_latency 909 -from [get_ports test_mode] \
-    -to [get_pins {u_clock_root.u_array_gate.u_icg/SE u_clock_root.u_axi_gate.u_icg/SE}]
-}
+# functional mode: the tester holds test mode and scan enable low
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # The scan clock stops at the root mux in this mode. It is created for sign-off alone: OpenSTA counts
 # it on every register behind the mux whatever the case analysis, which the flow's guard refuses.

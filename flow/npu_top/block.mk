@@ -72,9 +72,10 @@ top-early: $(BUILD)/npu_top/synth.v
 # read the tile's views written from its clock tree database, so that they can run while the tile routes;
 # the abstract is the same as the routed tile's. The clock tree, routing and finishing read the routed
 # tile's views, since the top's registers are balanced to the tile's insertion that they state. Each part
-# runs at a fixed thread count, so that it repeats exactly. The build runs again from the start when the
-# content of its inputs changes: the tile's views and GDS, the top's RTL and constraints, its flow scripts
-# and its settings.
+# runs at a fixed thread count, so that it repeats exactly. A last ECO renames any net that shares a port's
+# name and connects held cells' supplies (final_eco.tcl), with no change of geometry. The build runs again
+# from the start when the content of its inputs changes: the tile's views and GDS, the top's RTL and
+# constraints, its flow scripts and its settings.
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/npu_top/final
 TOP_FINAL_VIEWS := $(abspath $(BUILD))/npu_tile/views/routed
 TOP_EARLY_VIEWS := $(abspath $(BUILD))/npu_tile/views/cts
@@ -115,6 +116,8 @@ $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_WORK)/stamps/final.sha
 	$(TOP_FINAL_ORFS) cts
 	$(TOP_FINAL_ORFS) route
 	$(TOP_FINAL_ORFS) finish
+	$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/final_eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	grep -q "^final_eco: done" $(TOP_WORK)/logs/asap7/npu_top/final/6_eco.log
 
 $(BUILD)/npu_top/final.odb: $(TOP_FINAL_RESULTS)/6_final.gds
 	cp $(TOP_FINAL_RESULTS)/1_2_yosys.v $(BUILD)/npu_top/synth.v

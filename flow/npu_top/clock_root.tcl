@@ -34,9 +34,8 @@ foreach inst [$block getInsts] {
 }
 
 # Sites are taken row by row from the keep-out's east edge, level with CLKOUT, skipping what the
-# taps and end caps hold. Each cell keeps its own width free after it, and at least 1.5 um, so that
-# repair can upsize a held cell without running into the next one: with test_mode free in the flow,
-# an AND2 of the root grew to AND2x6 and overlapped its neighbour (DPL-0033).
+# taps and end caps hold. Each cell keeps its own width free after it, so that repair can upsize a
+# held cell without running into the next one.
 set keepout [pll_keepout]
 set start_x [expr {int(round(([lindex $keepout 2] + 1.0) * $dbu))}]
 set clock_y [expr {([[$clock_pin getBBox] yMin] + [[$clock_pin getBBox] yMax]) / 2}]
@@ -80,8 +79,7 @@ foreach row $rows {
     $inst setLocation $x [$box yMin]
     $inst setPlacementStatus FIRM
     incr placed
-    set gap [expr {int(ceil(1.5 * $dbu / double($site_width))) * $site_width}]
-    set x [expr {$x + $width + max($width, $gap)}]
+    set x [expr {$x + 2 * $width}]
   }
   if {$placed == [llength $root_cells]} {
     break

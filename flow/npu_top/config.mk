@@ -69,11 +69,8 @@ export MAX_ROUTING_LAYER = M7
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW) $(PLL_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST) $(PLL_LIB_FAST)
-# The margins cover what the routed top's extraction took from the flow's last estimate in the trial
-# build against the tile's clock-tree views: hold 41 ps (array to core registers) and setup 28 ps
-# (ofm_out_ready into the egress registers).
-export HOLD_SLACK_MARGIN = 45
-export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE

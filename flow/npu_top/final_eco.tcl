@@ -6,9 +6,8 @@
 # - the clock cells were held before any global connection after the tree, so their supply pins are on
 #   no net, though their rails abut the rows' rails.
 # This script renames each net that shares a port's name without being on that port, connects the
-# supply pins of held cells, and writes the database, netlist and parasitics again. The flow of commit
-# dc1bde1 and later makes neither fault, and the script then changes nothing.
-# Run with: make -C $FLOW_HOME ... FLOW_VARIANT=<variant> run RUN_SCRIPT=<this file>
+# supply pins of held cells, and writes the database, netlist and parasitics again. The top-final recipe
+# runs it after finishing; on a flow that makes neither fault it changes nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
