@@ -75,6 +75,9 @@ port skew 246 ps on the lock synchronizer    it sat on the gate enables' tap    
                                              corridor (pll_ports.tcl); no change yet
 ============================================ ================================================ ===========
 
+The free scan enable and test mode and the wider margins of dc1bde1 were taken back in 936b343, after the second
+build stopped on them (run route-top-second).
+
 Not run
 -------
 

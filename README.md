@@ -11,10 +11,9 @@ zeros, so a PE spends its cycles only on nonzero weights.
 **Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The tile is signed off: a clean rebuild
 repeated run route-tile-pes3-141-b exactly, and its whole run gave `SIGNOFF PASS npu_tile` with 28 checks passed
 (runs/route-top-first.rst). The top has been routed to GDS once and run whole through `signoff` (run
-route-top-first): all checks but drc and mutants have reported, and electrical, slack, clocks and ir fail. Its misses stand in `signoff/pending` with their figures. The flow changes made for
-them (commits dc1bde1 to c7e7d7e) have not been through a complete build of the top yet: the second build was
-stopped in its clock tree step so that the whole sign-off run had the machine, and the figures below come from
-the first build.
+route-top-first): all checks but drc and mutants have reported, and electrical, slack, clocks and ir fail. Its misses stand in `signoff/pending` with their figures. A second build with scan enable free in the flow and wider
+margins stopped in its clock tree step (run route-top-second), and the flow is back to the first build's settings
+with three of its changes kept, which no complete build has run yet.
 The DRC of both levels ran on the windows that the tool draws, not on the whole die.
 
 ## Targets and measured results
