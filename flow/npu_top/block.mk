@@ -143,7 +143,7 @@ $(BUILD)/npu_top/views/npu_top.lef: $(BUILD)/npu_top/final.odb
 	cp constraints/npu_top.func.sdc $(TOP_VIEWS_RESULTS)/6_final.sdc
 	$(TOP_VIEWS_ORFS) CORNERS=slow do-generate_abstract
 	$(TOP_VIEWS_ORFS) CORNERS=fast do-generate_abstract
-	$(TOP_VIEWS_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TILE_ABSTRACT_DIR)/npu_tile_typ.lib views/npu_pll_tt.lib' \
+	$(TOP_VIEWS_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TILE_ABSTRACT_DIR)/npu_tile_typ.lib $(abspath views/npu_pll_tt.lib)' \
 	  do-generate_abstract
 	cp $(foreach corner,slow typ fast,$(TOP_VIEWS_RESULTS)/npu_top_$(corner).lib) $(@D)/
 	cp $(TOP_VIEWS_RESULTS)/npu_top.lef $@
