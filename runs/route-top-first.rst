@@ -62,9 +62,15 @@ exception (constrained, port_hold: 192 ports timed for setup with hold cut), whi
            fail port_skew/func/SS/clk_core: 0.29326 ns (at most 0.04545), u_clock_root.u_lock_sync.sync_out$_DFF_PN0_/CLK
    FAIL  ir           2 of 3 items passed
            fail drop/VSS: 2.054 % (at most 2), 12.9 mV at u_tile_r0c3 (621.444, 75.483)
-   PASS  lock, size, structure, design, parasitics, corners, equiv, grid, exceptions, sdc, power, crossings,
-         placement, bench, coverage, macros, routing, gatesim, lvs, rtl
-   (drc and mutants still running when this record was written)
+   PASS  lock, size, structure, design, parasitics, corners, equiv, grid, constrained, exceptions, sdc, power,
+         crossings, placement, bench, coverage, macros, routing, gatesim, lvs, rtl
+   FAIL  drc          3 of 4 items passed, 4199 s
+           fail rule/V7.S.1-2-3: 238 of 'Min. spacing between V7 : 45nm' at (61.90, 36.13) in npu_top, ...
+           note: the deck ran on 434 of the die's 2170 windows; --seed draws others
+   PASS  levels, goals, mutants (26 of 30 and 14 of 20 caught, the control set at its bar)
+   figures: ... synth_cells=12188 die_area_um2=2.1134e+05 core_area_um2=2.0158e+05 cell_area_um2=2052.3
+   wire_length_um=1.745e+05 power_mw=416.64 setup_slack_ns=-0.019914 hold_slack_ns=-0.14706
+   SIGNOFF FAIL npu_top (not signed off): 24 passed; failed: ir, drc, slack, clocks, electrical
 
 =================================== ========================================================================
 miss                                cause and the change made for it
@@ -80,7 +86,13 @@ endpoints)                          into the top's first scan flop: the flow rep
                                     functional SDC only, which cuts hold through the scan ports; open
 8 PLL ports without buffer          the ports feed the PLL straight up the keep-out's corridor; open
 VSS drop 2.054%                     at tile r0c3, 0.054 points over the top's 2%; open
+238 V7 spacing markers (drc)        pdngen's via arrays between the M7 and M8 straps; the connect needs a
+                                    -cut_pitch; open
 =================================== ========================================================================
+
+The run took 71 minutes at 12 jobs; drc drew its 434 windows in the last 52 of them. It wrote the top's figures to runs/signoff.csv. Its
+mutant survivors (4 of 30, and 6 of 20 in control logic) are listed in the run's output; the control set passes
+exactly at its 70% bar, as at RTL freeze.
 
 Project checks
 --------------
@@ -131,4 +143,7 @@ SS, while the tile's Liberty view gives the top slack on them.
 Not run
 -------
 
-The whole top run had not ended when this record was written.
+The DRC deck ran on 434 of the top's 2,170 windows and on 45 of the tile's 225; the others were not drawn. The
+current flow (commit 936b343 and later) has not completed a build: it keeps three changes of the second build
+on top of the first build's settings (run route-top-second). ``make signoff`` was not run from a clean checkout
+in one piece; its steps ran as described above, partly by hand with the recipe's commands.

@@ -15,5 +15,5 @@ place-top-scan,npu_top,place,0,0,15.4,,,163900,14934,5313604
 route-tile-pes3-141,npu_tile,route,-12.1,-62.9,4.6,0,0,10038,60195,b29d009
 route-tile-pes3-141-b,npu_tile,signoff,0.4,0.0,3.5,0,0,7752,,642a7e5
 route-top-trial,npu_top,route,-18.1,-853,-161.8,0,0,2028,15114,de959d2
-route-top-first,npu_top,signoff,-19.9,-747,-147.1,0,0,,15443,f42c0a0
+route-top-first,npu_top,signoff,-19.9,-747,-147.1,0,238,2052,15443,f42c0a0
 route-top-second,npu_top,cts,-213.5,,-43.3,,,,,cea8bee

@@ -11,7 +11,7 @@ zeros, so a PE spends its cycles only on nonzero weights.
 **Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The tile is signed off: a clean rebuild
 repeated run route-tile-pes3-141-b exactly, and its whole run gave `SIGNOFF PASS npu_tile` with 28 checks passed
 (runs/route-top-first.rst). The top has been routed to GDS once and run whole through `signoff` (run
-route-top-first): all checks but drc and mutants have reported, and electrical, slack, clocks and ir fail. Its misses stand in `signoff/pending` with their figures. A second build with scan enable free in the flow and wider
+route-top-first): `SIGNOFF FAIL npu_top`, 24 checks passed and ir, drc, slack, clocks and electrical failed. Its misses stand in `signoff/pending` with their figures. A second build with scan enable free in the flow and wider
 margins stopped in its clock tree step (run route-top-second), and the flow is back to the first build's settings
 with three of its changes kept, which no complete build has run yet.
 The DRC of both levels ran on the windows that the tool draws, not on the whole die.
@@ -27,7 +27,7 @@ The DRC of both levels ran on the windows that the tool draws, not on the whole 
 | hold, top | no violation | -35.6 ps (func, SS, register to SI), -85.8 ps (shift, scan_in[9]), and the AXI inputs' hold in shift mode (-162 ps in the trial), listed misses | route-top-first, route-top-trial | f42c0a0 |
 | top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 486 to 519 ps at SS (33 ps skew) and 307 to 336 ps at FF; top registers 719 ps mean at SS against 694 ps in the tiles; the lock synchronizer 294 ps before the port registers' mean, a listed miss | route-top-first, `make clock-report-top` | f42c0a0 |
 | tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 45 of 225 windows drawn | route-tile-pes3-141-b | 642a7e5 |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc running | route-top-first | f42c0a0 |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc 238 markers of V7 spacing in the grid's via arrays on the 434 of 2,170 windows drawn, a listed miss | route-top-first | f42c0a0 |
 | scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile (7,368 flops), 10 at the top (8 through the tiles, 1,134 and 1,135 flops in the top's own); shift simulation through both routed levels passed and failed on a broken copy | route-top-first, `make scan-shift-tile scan-shift-top` | f42c0a0 |
 | MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | bench `+test=workload` | c7dd716 |
 | broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | `make whitebox` | ceb82a1 |
