@@ -11,10 +11,12 @@ zeros, so a PE spends its cycles only on nonzero weights.
 **Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The tile is signed off: a clean rebuild
 repeated run route-tile-pes3-141-b exactly, and its whole run gave `SIGNOFF PASS npu_tile` with 28 checks passed
 (runs/route-top-first.rst). The top has been routed to GDS once and run whole through `signoff` (run
-route-top-first): `SIGNOFF FAIL npu_top`, 24 checks passed and ir, drc, slack, clocks and electrical failed. Its misses stand in `signoff/pending` with their figures. A second build with scan enable free in the flow and wider
-margins stopped in its clock tree step (run route-top-second), and the flow is back to the first build's settings
-with three of its changes kept, which no complete build has run yet.
-The DRC of both levels ran on the windows that the tool draws, not on the whole die.
+route-top-first): `SIGNOFF FAIL npu_top`, with 24 checks passed and ir, drc, slack, clocks and electrical failed.
+Its misses stand in `signoff/pending` with their figures. A second build with scan enable free in the flow and
+wider margins stopped in its clock tree step (run route-top-second). The flow is back to the first build's
+settings with three of that build's changes kept, and no complete build has run it yet. The DRC of both levels
+ran on the windows that the tool draws, not on the whole die. `make handoff` collected the views of both levels
+from the first routed top.
 
 ## Targets and measured results
 
@@ -24,7 +26,7 @@ The DRC of both levels ran on the windows that the tool draws, not on the whole 
 | hold, tile | no violation | +3.5 ps, sign-off | route-tile-pes3-141-b | 642a7e5 |
 | tile port budgets and clock pin slew | the specification's | met, sign-off (clock pin slew under 60 ps at TT) | route-tile-pes3-141-b | 642a7e5 |
 | core clock, top, setup at SS | 909 ps | -19.9 ps routed and extracted (108 endpoints, from ofm_out_ready), a listed miss | route-top-first | f42c0a0 |
-| hold, top | no violation | -35.6 ps (func, SS, register to SI), -85.8 ps (shift, scan_in[9]), and the AXI inputs' hold in shift mode (-162 ps in the trial), listed misses | route-top-first, route-top-trial | f42c0a0 |
+| hold, top | no violation | -35.6 ps (func, SS, 22 endpoints, register to SI), -147 ps (shift, SS, 236 endpoints: the AXI inputs and scan_in[9]), listed misses | route-top-first | f42c0a0 |
 | top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 486 to 519 ps at SS (33 ps skew) and 307 to 336 ps at FF; top registers 719 ps mean at SS against 694 ps in the tiles; the lock synchronizer 294 ps before the port registers' mean, a listed miss | route-top-first, `make clock-report-top` | f42c0a0 |
 | tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 45 of 225 windows drawn | route-tile-pes3-141-b | 642a7e5 |
 | top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc 238 markers of V7 spacing in the grid's via arrays on the 434 of 2,170 windows drawn, a listed miss | route-top-first | f42c0a0 |
