@@ -35,7 +35,7 @@ The clock tree step took 25 minutes, global routing 14 and detailed routing 48 (
 15,443 cells besides fill, taps and macros, 3,522 of them repair buffers.
 
 The written netlist of this build joined each scan return's tile net to its ``scan_out`` port, since the tile's
-net kept the port's name after the port moved to the channel buffers, and 339 clock cells had no supply
+net kept the port's name after the port moved to the channel buffers, and 339 held cells, clock tree cells among them, had no supply
 connection. A first sign-off run stopped its power and ir checks on that netlist (``Wire inputs its own output``)
 and failed structure, equiv and grid. ``flow/npu_top/final_eco.tcl`` (commit 59ba6e5) then renamed the eight nets
 and connected the held cells, with no change of geometry, and wrote the database, netlist and parasitics again.
