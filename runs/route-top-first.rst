@@ -39,7 +39,8 @@ net kept the port's name after the port moved to the channel buffers, and 339 he
 connection. A first sign-off run stopped its power and ir checks on that netlist (``Wire inputs its own output``)
 and failed structure, equiv and grid. ``flow/npu_top/final_eco.tcl`` (commit 59ba6e5) then renamed the eight nets
 and connected the held cells, with no change of geometry, and wrote the database, netlist and parasitics again.
-The flow of commit dc1bde1 makes neither fault.
+Since dc1bde1 the flow renames those nets and connects the clock cells after the tree, and since 936b343 the
+recipe runs the ECO as its last step.
 
 Sign-off
 --------
