@@ -87,8 +87,9 @@ endpoints)                          into the top's first scan flop: the flow rep
                                     functional SDC only, which cuts hold through the scan ports; open
 8 PLL ports without buffer          the ports feed the PLL straight up the keep-out's corridor; open
 VSS drop 2.054%                     at tile r0c3, 0.054 points over the top's 2%; open
-238 V7 spacing markers (drc)        pdngen's via arrays between the M7 and M8 straps; the connect needs a
-                                    -cut_pitch; open
+238 V7 spacing markers (drc)        all at two spots, (54, 36.5) and (62, 36.5) um, the ends of the PLL's M8
+                                    VSS strap that pdn_keepout.tcl carries east across the keep-out edge,
+                                    where its copied via meets the grid's own; open
 =================================== ========================================================================
 
 The run took 71 minutes at 12 jobs; drc drew its 434 windows in the last 52 of them. It wrote the top's figures to runs/signoff.csv. Its

@@ -29,7 +29,7 @@ from the first routed top.
 | hold, top | no violation | -35.6 ps (func, SS, 22 endpoints, register to SI), -147 ps (shift, SS, 236 endpoints: the AXI inputs and scan_in[9]), listed misses | route-top-first | f42c0a0 |
 | top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 486 to 519 ps at SS (33 ps skew) and 307 to 336 ps at FF; top registers 719 ps mean at SS against 694 ps in the tiles; the lock synchronizer 294 ps before the port registers' mean, a listed miss | route-top-first, `make clock-report-top` | f42c0a0 |
 | tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 45 of 225 windows drawn | route-tile-pes3-141-b | 642a7e5 |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc 238 markers of V7 spacing in the grid's via arrays on the 434 of 2,170 windows drawn, a listed miss | route-top-first | f42c0a0 |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc 238 markers of V7 spacing, all at the two ends of one PLL ground strap carried across the keep-out edge, on the 434 of 2,170 windows drawn, a listed miss | route-top-first | f42c0a0 |
 | scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile (7,368 flops), 10 at the top (8 through the tiles, 1,134 and 1,135 flops in the top's own); shift simulation through both routed levels passed and failed on a broken copy | route-top-first, `make scan-shift-tile scan-shift-top` | f42c0a0 |
 | MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | bench `+test=workload` | c7dd716 |
 | broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | `make whitebox` | ceb82a1 |
