@@ -14,6 +14,23 @@ lint_off -rule UNUSEDSIGNAL -file "*npu_ingress.sv" -match "*'group_mask'*"
 lint_off -rule UNUSEDSIGNAL -file "*npu_ingress.sv" -match "*'unit_words'*"
 lint_off -rule UNUSEDSIGNAL -file "*npu_ingress.sv" -match "*'word_count'*"
 lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*config_ready*"
+// the tiles do not read the inputs of the router ports that the mesh edge leaves unbuilt: every north and
+// south input and the east activation and weight inputs of column 3 stay open (their tie cells could not
+// stand at the die edge; CAPERS-NPU specification, Mesh and routers)
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'act_n_in_*"
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'act_n_out_credit'*"
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'act_s_in_*"
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'act_s_out_credit'*"
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'wgt_n_in_*"
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'wgt_n_out_credit'*"
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'wgt_s_in_*"
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'wgt_s_out_credit'*"
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'psm_n_in_*"
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'psm_n_out_credit'*"
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'psm_s_in_*"
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'psm_s_out_credit'*"
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'act_e_in_*"
+lint_off -rule PINCONNECTEMPTY -file "*npu_top.sv" -match "*'wgt_e_in_*"
 // the top's own two scan chains are stitched by the flow
 lint_off -rule UNUSEDSIGNAL -file "*npu_top.sv" -match "*scan_in*"
 lint_off -rule UNUSEDPARAM -file "*npu_pkg.sv"
