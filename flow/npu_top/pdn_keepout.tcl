@@ -21,6 +21,31 @@ proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
 
+# The M7 to M8 vias of VSS that pdngen drew. A join's via is left out where one of them lies within the
+# cut spacing of its place, since two arrays on one crossing break V7 spacing; the join's metal then
+# overlaps the strap that the existing via serves.
+proc v7_boxes {} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M7"} {
+        lappend boxes $box
+      }
+    }
+  }
+  return $boxes
+}
+
+proc near_v7 {existing x0 y0 x1 y1} {
+  set space [expr {int(round(0.1 * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+  foreach via $existing {
+    if {[overlaps $via [expr {$x0 - $space}] [expr {$y0 - $space}] [expr {$x1 + $space}] [expr {$y1 + $space}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # VSS RING TO CORE VSS
 # Every core strap stops at the keep-out. The core's VSS straps that point at the ring are carried on
 # across the keep-out edge onto it, M8 from the east and M7 from the north, so that the PLL's ground
@@ -65,14 +90,20 @@ if {$strap_via eq {}} {
   error "pdn_keepout: no M7 to M8 via on the core VSS straps to copy"
 }
 
+set existing_v7 [v7_boxes]
 set joins [odb::dbSWire_create [$block findNet VSS] ROUTED]
 set joined 0
+set shared 0
 foreach box [supply_boxes VSS M8] {
   set y0 [$box yMin]
   set y1 [$box yMax]
   if {[$box xMin] >= $keepout_x1 && [$box xMin] < $keepout_x1 + 5 * $dbu && $y0 > [$ring_m7 yMin] && $y1 < [$ring_m7 yMax]} {
     odb::dbSBox_create $joins [$box getTechLayer] [$ring_m7 xMin] $y0 [expr {[$box xMin] + [$box getDY]}] $y1 STRIPE
-    odb::dbSBox_create $joins $strap_via [expr {([$ring_m7 xMin] + [$ring_m7 xMax]) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+    if {[near_v7 $existing_v7 [$ring_m7 xMin] $y0 [$ring_m7 xMax] $y1]} {
+      incr shared
+    } else {
+      odb::dbSBox_create $joins $strap_via [expr {([$ring_m7 xMin] + [$ring_m7 xMax]) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+    }
     incr joined
   }
 }
@@ -81,15 +112,21 @@ foreach box [supply_boxes VSS M7] {
   set x1 [$box xMax]
   if {[$box yMin] >= $keepout_y1 && [$box yMin] < $keepout_y1 + 5 * $dbu && $x0 > [$ring_m8 xMin] && $x1 < [$ring_m8 xMax]} {
     odb::dbSBox_create $joins [$box getTechLayer] $x0 [$ring_m8 yMin] $x1 [expr {[$box yMin] + [$box getDX]}] STRIPE
-    odb::dbSBox_create $joins $strap_via [expr {($x0 + $x1) / 2}] [expr {([$ring_m8 yMin] + [$ring_m8 yMax]) / 2}] STRIPE
+    if {[near_v7 $existing_v7 $x0 [$ring_m8 yMin] $x1 [$ring_m8 yMax]]} {
+      incr shared
+    } else {
+      odb::dbSBox_create $joins $strap_via [expr {($x0 + $x1) / 2}] [expr {([$ring_m8 yMin] + [$ring_m8 yMax]) / 2}] STRIPE
+    }
     incr joined
   }
 }
-puts "pdn_keepout: $joined core VSS straps carried onto the PLL's VSS ring"
+puts "pdn_keepout: $joined core VSS straps carried onto the PLL's VSS ring, $shared through a via that was there"
 
 # The PLL's own VSS straps on M8 end on the ring. Each is carried on east across the keep-out edge to
 # the first core VSS strap on M7, so that the PLL's ground current reaches the core grid beside it,
-# unless a core strap of another net lies in its way.
+# unless a core strap of another net lies in its way, or a core M8 strap carried onto the ring above
+# already overlaps it (its metal then joins the two, and a second via array beside the first would
+# break V7 spacing).
 set core_m7 {}
 foreach box [supply_boxes VSS M7] {
   if {[$box xMin] >= $keepout_x1 && [$box yMin] < $keepout_y1} {
@@ -100,6 +137,15 @@ set core_m7 [lmap entry [lsort -integer -index 0 $core_m7] { lindex $entry 1 }]
 set carried 0
 foreach box [supply_boxes VSS M8] {
   if {[$box xMax] != [$ring_m7 xMax] || [$box yMin] <= [$ring_m8_south yMax] || [$box yMax] >= [$ring_m8 yMin]} {
+    continue
+  }
+  set overlapped 0
+  foreach join [$joins getWires] {
+    if {![$join isVia] && [[$join getTechLayer] getName] eq "M8" && [$join yMin] < [$box yMax] && [$join yMax] > [$box yMin]} {
+      set overlapped 1
+    }
+  }
+  if {$overlapped} {
     continue
   }
   foreach strap $core_m7 {
@@ -116,7 +162,9 @@ foreach box [supply_boxes VSS M8] {
         break
       }
       odb::dbSBox_create $joins [$box getTechLayer] [$box xMax] [$box yMin] [$strap xMax] [$box yMax] STRIPE
-      odb::dbSBox_create $joins $strap_via [expr {([$strap xMin] + [$strap xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+      if {![near_v7 $existing_v7 [$strap xMin] [$box yMin] [$strap xMax] [$box yMax]]} {
+        odb::dbSBox_create $joins $strap_via [expr {([$strap xMin] + [$strap xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+      }
       incr carried
       break
     }
