@@ -420,8 +420,10 @@ so row 1 is north of it.
   ``CLKOUT`` and ``LOCK`` on the PLL's east edge, toward the clock root, and ``REFCLK``, ``EN`` and ``MULT`` on
   its south edge.
 * The stream, ``stream_clk`` and scan pins (222) sit on the west edge above the keep-out. The AXI pins, ``irq`` and
-  ``rst_n`` (110) sit on the south edge between the keep-out and x = 200 um, where they need about 11 um on every
-  second M5 track. The PLL's pins are on the south edge under the PLL.
+  ``rst_n`` (110) sit on the south edge between the PLL's ports and x = 200 um, where they need about 11 um on every
+  second M5 track. The PLL's eight ports sit on the south edge just east of the keep-out, 1 um apart from x = 62 um.
+  Each has its port buffer beside it, since no cell may stand in the keep-out, and the buffers' outputs, the nets of
+  the PLL's own pins, run west along an M4 gap under the PLL and up an M5 gap to its south pins.
 
 =============================== ==========================================================
 object                          box (um)
@@ -526,7 +528,8 @@ Power for IR is taken at SS, with the macros at 1.6 mW (256x64), 1.2 mW (128x64)
 
 * The tile has M1 rails and straps up to M6, where its power pins are.
 * The top has M8 and M9 straps over the whole die and M7 straps that tie them to the tiles' M6 pins. The core
-  straps stop at the PLL keep-out.
+  straps stop at the PLL keep-out. The M8 and M9 straps are 2.0 um wide on an 8 um pitch for each rail pair; at
+  1.6 um the first routed top read 2.054% of VSS drop at tile r0c3 against the 2% limit (run route-top-first).
 * Bumps are modelled as ``power.sources`` on M9, one array per rail on a 50 um pitch. Each bump is a set of feed
   points on the straps under its 16 um pad, which reads about 1.3% in a like case, where one point per bump reads
   about 2.5%. Bump pitch and strap width are the levers if the top misses.

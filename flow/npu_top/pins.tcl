@@ -8,29 +8,24 @@ set keepout [pll_keepout]
 set pin_depth 0.3
 
 # PLL PORTS
-# Each sits on the south edge straight under its PLL pin, on the same M5 track, so that its route
-# runs up the keep-out's south corridor. They keep no port buffer (pll_ports.tcl): one outside the
-# keep-out left the net to enter it from the side, where the routing blockage leaves no gap.
+# On the south edge just east of the keep-out, 1 um apart, in the order of their PLL pins. Each gets a
+# port buffer there (pll_ports.tcl), since no cell may stand in the keep-out; the buffer's output, a net
+# of the PLL's own pin, enters the keep-out along the M4 exit under the PLL and climbs the south
+# corridor to its pin (floorplan.tcl).
 set pll_ports {
-  pll_ref_clk REFCLK
-  pll_cfg_en EN
-  pll_cfg_mult[0] MULT[0]
-  pll_cfg_mult[1] MULT[1]
-  pll_cfg_mult[2] MULT[2]
-  pll_cfg_mult[3] MULT[3]
-  pll_cfg_mult[4] MULT[4]
-  pll_cfg_mult[5] MULT[5]
+  pll_ref_clk
+  pll_cfg_en
+  pll_cfg_mult[0]
+  pll_cfg_mult[1]
+  pll_cfg_mult[2]
+  pll_cfg_mult[3]
+  pll_cfg_mult[4]
+  pll_cfg_mult[5]
 }
-set pll [$block findInst u_pll]
-if {$pll eq "NULL"} {
-  error "pins: no instance u_pll"
-}
-foreach {port pin} $pll_ports {
-  set iterm [$pll findITerm $pin]
-  set box [$iterm getBBox]
-  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-  set width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
-  place_pin -pin_name $port -layer M5 -location [list $x 0] -pin_size [list $width $pin_depth] -force_to_die_boundary
+set pll_port_x [expr {[lindex $keepout 2] + 2.016}]
+foreach port $pll_ports {
+  place_pin -pin_name $port -layer M5 -location [list $pll_port_x 0] -pin_size [list 0.024 $pin_depth] -force_to_die_boundary
+  set pll_port_x [expr {$pll_port_x + 1.008}]
 }
 
 # STREAM AND SCAN PORTS
@@ -41,8 +36,8 @@ set west_ports [get_ports {ifm_in_* wgt_in_* ofm_out_* stream_clk scan_* test_mo
 set_io_pin_constraint -pin_names $west_ports -region left:$west_low-$west_high
 
 # AXI, INTERRUPT AND RESET
-# South edge east of the keep-out, under the west column and the first tile column.
-set south_low [expr {[lindex $keepout 2] + 2.0}]
+# South edge east of the PLL ports, under the west column and the first tile column.
+set south_low [expr {$pll_port_x + 2.0}]
 set south_high 200.0
 set south_ports [get_ports {s_axi_* irq rst_n}]
 set_io_pin_constraint -pin_names $south_ports -region bottom:$south_low-$south_high
