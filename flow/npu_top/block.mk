@@ -71,8 +71,10 @@ top-early: $(BUILD)/npu_top/synth.v
 # The whole top from synthesis to GDS, with the tile's GDS merged in. Synthesis, floorplan and placement
 # read the tile's views written from its clock tree database, so that they can run while the tile routes;
 # the abstract is the same as the routed tile's. The clock tree, routing and finishing read the routed
-# tile's views, since the top's registers are balanced to the tile's insertion that they state. Each part
-# runs at a fixed thread count, so that it repeats exactly. A last ECO renames any net that shares a port's
+# tile's views, since the top's registers are balanced to the tile's insertion that they state. Between
+# the clock tree and routing, a timing ECO in each mode and at each corner repairs what the flow's
+# functional repair does not see (cts_eco.tcl). Each part runs at a fixed thread count, so
+# that it repeats exactly. A last ECO renames any net that shares a port's
 # name and connects held cells' supplies (final_eco.tcl), with no change of geometry. The build runs again
 # from the start when the content of its inputs changes: the tile's views and GDS, the top's RTL and
 # constraints, its flow scripts and its settings.
@@ -85,12 +87,16 @@ TOP_FINAL_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TO
   FLOW_VARIANT=final DONT_USE_CELLS='$(TOP_DONT_USE)' TILE_GDS=$(abspath $(BUILD))/npu_tile/final.gds
 TOP_EARLY_ORFS = $(TOP_FINAL_MAKE) NUM_CORES=$(TOP_EARLY_THREADS) TILE_ABSTRACT_DIR=$(TOP_EARLY_VIEWS)
 TOP_FINAL_ORFS = $(TOP_FINAL_MAKE) NUM_CORES=$(TOP_FINAL_THREADS) TILE_ABSTRACT_DIR=$(TOP_FINAL_VIEWS)
+# The timing ECO after the clock tree (cts_eco.tcl) repairs to these margins. The setup margin is 30 ps,
+# since the first routed top read 29.9 ps worse at sign-off than the flow's last estimate.
+TOP_ECO_SETUP_MARGIN := 30
+TOP_ECO_HOLD_MARGIN := 15
 TOP_FINAL_INPUTS = $(TOP_FINAL_VIEWS)/npu_tile.lef $(BUILD)/npu_tile/final.gds \
   $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/npu_tile_$(corner).lib $(TOP_EARLY_VIEWS)/npu_tile_$(corner).lib) \
   $(TOP_EARLY_VIEWS)/npu_tile.lef \
   $(foreach unit,npu_pkg npu_top npu_clock_root npu_clock_mux npu_clock_gate npu_sync npu_reset_ctrl npu_axi_regs \
     npu_sequencer npu_ingress npu_egress npu_credit_counter npu_flit_fifo,rtl/$(unit).sv) \
-  constraints/npu_top.func.sdc $(sort $(wildcard flow/npu_top/*.tcl flow/lib/*.tcl)) flow/npu_top/config.mk \
+  constraints/npu_top.func.sdc constraints/npu_top.shift.sdc $(sort $(wildcard flow/npu_top/*.tcl flow/lib/*.tcl)) flow/npu_top/config.mk \
   views/npu_pll.lef views/npu_pll_ss.lib views/npu_pll_ff.lib
 
 # The tile's views from its clock tree database, written as top-tile-abstract writes them.
@@ -114,6 +120,17 @@ $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_WORK)/stamps/final.sha
 	$(TOP_EARLY_ORFS) floorplan
 	$(TOP_EARLY_ORFS) place
 	$(TOP_FINAL_ORFS) cts
+	cp $(TOP_FINAL_RESULTS)/4_cts.odb $(TOP_FINAL_RESULTS)/4_cts_eco_in.odb
+	set -e; previous=4_cts_eco_in; for step in shift:fast shift:slow func:fast func:slow; do \
+	  mode=$${step%:*}; corner=$${step#*:}; \
+	  $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/cts_eco.tcl) RUN_LOG_NAME_STEM=4_eco_$${mode}_$${corner} \
+	    CORNERS=$$corner ECO_MODE=$$mode ECO_IN=$$previous ECO_OUT=4_cts_eco_$${mode}_$${corner} \
+	    ECO_SDC=$(abspath constraints)/npu_top.$$mode.sdc ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN); \
+	  grep -q "^cts_eco $$mode $$corner: done" $(TOP_WORK)/logs/asap7/npu_top/final/4_eco_$${mode}_$${corner}.log; \
+	  previous=4_cts_eco_$${mode}_$${corner}; \
+	done
+	cp $(TOP_FINAL_RESULTS)/4_cts_eco_func_slow.odb $(TOP_FINAL_RESULTS)/4_cts.odb
 	$(TOP_FINAL_ORFS) route
 	$(TOP_FINAL_ORFS) finish
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/final_eco.tcl) RUN_LOG_NAME_STEM=6_eco

@@ -1,0 +1,178 @@
+# Timing ECO on the top's clock tree database, one mode and one corner a run, before routing.
+#
+# The flow repairs timing in the functional mode only. The first routed top then missed hold by 35.6 ps at
+# SS in the functional mode and by 147 ps at SS in the shift mode, where every input counts from the scan
+# clock's mean arrival and the AXI port registers sit about 90 ps after it, and setup by 19.9 ps at SS in
+# the functional mode, 29.9 ps below the flow's last estimate. The flow's SDC holds scan_en by case
+# analysis, so it never saw the scan flops' SI checks in the functional mode or their D checks in the
+# shift mode, which sign-off judges.
+#
+# Each run loads one corner (CORNERS), as sign-off does: with both loaded, the registers' mean clock
+# arrival, from which the SDC counts the port delays, came out 38 ps later than sign-off's in the shift mode
+# at SS. It reads the clock tree database, estimates the wires from placement as the tree step does, reads
+# the mode's SDC (ECO_MODE: shift or func), repairs hold (and, in the functional run at the slow corner,
+# setup first, to a wider margin than the flow's), and places the new and resized cells with every other
+# cell locked. It writes ECO_OUT.odb and reports worst slack before and after. The runs go shift at FF and
+# SS, then functional at FF and SS, so that the last run repairs any setup path at SS that a hold repair at
+# FF made longer. Routing follows, with the flow's own repair after global routing.
+#
+# Environment: ECO_MODE, ECO_IN (database name in RESULTS_DIR, without .odb), ECO_OUT, ECO_SDC (path of
+# the mode's SDC), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), CORNERS (one of slow and fast).
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set mode $::env(ECO_MODE)
+# The design is loaded with an empty SDC. The mode's SDC is read once the wires are estimated and the
+# clock tree is marked as built, so that its port delays count from the registers' mean clock arrival, as
+# sign-off counts them.
+set empty_sdc $::env(RESULTS_DIR)/$::env(ECO_OUT)_empty.sdc
+set out [open $empty_sdc w]
+puts $out "# empty: cts_eco.tcl reads the mode SDC after the estimate"
+close $out
+load_design $::env(ECO_IN).odb [file tail $empty_sdc]
+set block [ord::get_db_block]
+
+proc estimate {} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+proc report_slack {label} {
+  utl::report "cts_eco $::env(ECO_MODE) $::env(CORNERS) $label: worst slack, setup then hold"
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
+  }
+  report_tns -max
+  report_tns -min
+}
+
+# BEFORE
+estimate
+# In the shift mode, test_mode holds the clock gates' SE at 1, and OpenSTA then passes no rising edge
+# through them, so that the registers behind them (the AXI and array registers) go unclocked and drop out
+# of the mean clock arrival from which the ports count (38 ps later than sign-off's on the first routed
+# top, which clocks them). So the port's case analysis is replaced by the same value on each load of its
+# net behind the port and channel buffers, except the clock gates' SE pins, which are left free; it is
+# set before the SDC is read, and the SDC's own line for the port is left out of the copy that is read.
+proc test_mode_loads {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm test_mode] getNet]]
+  set loads {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+set sdc $::env(ECO_SDC)
+if {$mode eq "shift"} {
+  set held 0
+  set freed 0
+  foreach iterm [test_mode_loads] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"} {
+      incr freed
+    } else {
+      set_case_analysis 1 [get_pins $name]
+      incr held
+    }
+  }
+  utl::report "cts_eco shift $::env(CORNERS): test_mode held at $held loads, $freed clock gate SE pins left free"
+  if {$freed == 0} {
+    error "cts_eco: no clock gate found on test_mode"
+  }
+  set in [open $sdc]
+  set lines [split [read $in] "\n"]
+  close $in
+  set kept [lsearch -all -inline -not -exact $lines {set_case_analysis 1 [get_ports test_mode]}]
+  if {[llength $kept] != [llength $lines] - 1} {
+    error "cts_eco: the shift SDC has no single line 'set_case_analysis 1 \[get_ports test_mode\]'"
+  }
+  set sdc $::env(RESULTS_DIR)/$::env(ECO_OUT)_shift.sdc
+  set out [open $sdc w]
+  puts -nonewline $out [join $kept "\n"]
+  close $out
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+# The mode's SDC holds scan_en, and OpenSTA then drops the scan flops' checks that the kit's Liberty
+# conditions on SE (D checks when SE is high, SI checks when it is low). Sign-off judges both in either
+# mode (its first run on the top failed hold at D in the shift mode and at SI in the functional mode), so
+# the enable is left free here.
+unset_case_analysis [get_ports scan_en]
+# Shift-mode hold from the inputs counts from the registers' mean clock arrival, which moved between the
+# clock tree database and the routed one: on the first top, this script read -103 ps on its clock tree
+# database where sign-off read -147 ps on the routed layout (this script's method, run on sign-off's own
+# layout and parasitics, gave sign-off's -147.06 ps and reference pin). So the shift run holds the AXI
+# and scan inputs, which sign-off found short, to a second minimum delay 45 ps before the SDC's, from the
+# same reference pin. The AXI inputs had over 415 ps of setup slack at SS in the functional mode there;
+# the stream inputs, which had none, are left as the SDC has them.
+if {$mode eq "shift"} {
+  set chosen [array names ::clock_arrival::chosen clk_scan,*]
+  if {[llength $chosen] != 1} {
+    error "cts_eco: no single reference pin for clk_scan's inputs"
+  }
+  set inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr*
+                         s_axi_arvalid s_axi_rready scan_in*}]
+  set_input_delay -min -45 -clock clk_scan -reference_pin $::clock_arrival::chosen([lindex $chosen 0]) -add_delay $inputs
+  utl::report "cts_eco shift $::env(CORNERS): [llength $inputs] inputs held 45 ps earlier from [lindex [split [lindex $chosen 0] ,] 1]"
+  # The shift runs repair hold from the inputs only. Hold from a register or a tile's output is the same
+  # in both modes except between the AXI and core registers, which sign-off did not find short in the
+  # shift mode on the first top; the functional runs repair it with the functional setup in view. Repaired
+  # here, the shift mode's own hold figures at FF on the clock tree database put 548 buffers on the
+  # egress's inputs and cost the functional mode 162 ps of setup at SS.
+  set_false_path -hold -from [all_registers]
+  set_false_path -hold -from [get_cells -filter "ref_name == npu_tile" *]
+}
+report_slack before
+
+# REPAIR
+# Cells as they stand, so that the placement of those that the repair leaves alone is kept.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+if {[llength $::env(CORNERS)] != 1} {
+  error "cts_eco: one corner a run, CORNERS is '$::env(CORNERS)'"
+}
+if {$mode eq "func" && $::env(CORNERS) eq "slow"} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+
+# New and resized cells are placed; every other placed cell is locked meanwhile.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+utl::report "cts_eco $mode $::env(CORNERS): [llength $changed] cells added or resized"
+
+# AFTER
+estimate
+report_slack after
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+utl::report "cts_eco $mode $::env(CORNERS): done"
