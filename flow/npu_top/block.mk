@@ -73,11 +73,12 @@ top-early: $(BUILD)/npu_top/synth.v
 # the abstract is the same as the routed tile's. The clock tree, routing and finishing read the routed
 # tile's views, since the top's registers are balanced to the tile's insertion that they state. Between
 # the clock tree and routing, a timing ECO in each mode and at each corner repairs what the flow's
-# functional repair does not see (cts_eco.tcl). Each part runs at a fixed thread count, so
-# that it repeats exactly. A last ECO renames any net that shares a port's
-# name and connects held cells' supplies (final_eco.tcl), with no change of geometry. The build runs again
-# from the start when the content of its inputs changes: the tile's views and GDS, the top's RTL and
-# constraints, its flow scripts and its settings.
+# functional repair does not see (cts_eco.tcl). Each part runs at a fixed
+# thread count, so that it repeats exactly. A last ECO renames any net that shares a port's
+# name and connects held cells' supplies (final_eco.tcl), with no change of geometry. Placement runs again
+# from synthesis when the content of its inputs changes (the tile's clock tree views, the top's RTL and
+# constraints, its flow scripts and settings), and everything from the clock tree on when that of its own
+# does (the routed tile's views and GDS, the scripts, settings and constraints).
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/npu_top/final
 TOP_FINAL_VIEWS := $(abspath $(BUILD))/npu_tile/views/routed
 TOP_EARLY_VIEWS := $(abspath $(BUILD))/npu_tile/views/cts
@@ -91,34 +92,47 @@ TOP_FINAL_ORFS = $(TOP_FINAL_MAKE) NUM_CORES=$(TOP_FINAL_THREADS) TILE_ABSTRACT_
 # since the first routed top read 29.9 ps worse at sign-off than the flow's last estimate.
 TOP_ECO_SETUP_MARGIN := 30
 TOP_ECO_HOLD_MARGIN := 15
+# The top's placement reads the tile's views from its clock tree database; the clock tree, routing and
+# finishing read the routed tile's views and GDS. Each part has its own stamp of input checksums.
+TOP_UNITS := $(foreach unit,npu_pkg npu_top npu_clock_root npu_clock_mux npu_clock_gate npu_sync npu_reset_ctrl \
+  npu_axi_regs npu_sequencer npu_ingress npu_egress npu_credit_counter npu_flit_fifo,rtl/$(unit).sv)
+TOP_SCRIPTS = $(sort $(wildcard flow/npu_top/*.tcl flow/lib/*.tcl)) flow/npu_top/config.mk \
+  constraints/npu_top.func.sdc constraints/npu_top.shift.sdc views/npu_pll.lef views/npu_pll_ss.lib views/npu_pll_ff.lib
+TOP_PLACE_INPUTS = $(TOP_EARLY_VIEWS)/npu_tile.lef $(foreach corner,slow typ fast,$(TOP_EARLY_VIEWS)/npu_tile_$(corner).lib) \
+  $(TOP_UNITS) $(TOP_SCRIPTS)
 TOP_FINAL_INPUTS = $(TOP_FINAL_VIEWS)/npu_tile.lef $(BUILD)/npu_tile/final.gds \
-  $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/npu_tile_$(corner).lib $(TOP_EARLY_VIEWS)/npu_tile_$(corner).lib) \
-  $(TOP_EARLY_VIEWS)/npu_tile.lef \
-  $(foreach unit,npu_pkg npu_top npu_clock_root npu_clock_mux npu_clock_gate npu_sync npu_reset_ctrl npu_axi_regs \
-    npu_sequencer npu_ingress npu_egress npu_credit_counter npu_flit_fifo,rtl/$(unit).sv) \
-  constraints/npu_top.func.sdc constraints/npu_top.shift.sdc $(sort $(wildcard flow/npu_top/*.tcl flow/lib/*.tcl)) flow/npu_top/config.mk \
-  views/npu_pll.lef views/npu_pll_ss.lib views/npu_pll_ff.lib
+  $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/npu_tile_$(corner).lib) $(TOP_SCRIPTS)
 
 # The tile's views from its clock tree database, written as top-tile-abstract writes them.
 $(TOP_EARLY_VIEWS)/npu_tile.lef: $(TILE_RESULTS)/4_cts.odb
 	$(MAKE) --no-print-directory top-tile-abstract TILE_STAGE=4_cts TILE_ABSTRACT_WORK=$(TOP_WORK)/tile_abstract_cts \
 	  TILE_ABSTRACT_OUT=$(TOP_EARLY_VIEWS)
 
-.PHONY: top-final
+.PHONY: top-final top-final-place
 top-final: $(BUILD)/npu_top/final.odb
+top-final-place: $(TOP_FINAL_RESULTS)/3_place.odb
 
-$(TOP_WORK)/stamps/final.sha: $(TILE_BUILD)/views/routed/npu_tile.lef $(TOP_EARLY_VIEWS)/npu_tile.lef FORCE
+$(TOP_WORK)/stamps/place.sha: $(TOP_EARLY_VIEWS)/npu_tile.lef FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TOP_PLACE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "npu_top: placement inputs changed"; fi
+
+$(TOP_WORK)/stamps/final.sha: $(TILE_BUILD)/views/routed/npu_tile.lef FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(TOP_FINAL_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "npu_top: sign-off build inputs changed"; fi
 
-# The two abstracts must agree, since the placement of one is routed against the other.
-$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_WORK)/stamps/final.sha
-	cmp $(TOP_EARLY_VIEWS)/npu_tile.lef $(TOP_FINAL_VIEWS)/npu_tile.lef
+# Synthesis, floorplan and placement, which can run while the tile routes.
+$(TOP_FINAL_RESULTS)/3_place.odb: $(TOP_WORK)/stamps/place.sha
 	$(TOP_EARLY_ORFS) clean_all
 	$(TOP_EARLY_ORFS) synth
 	$(TOP_EARLY_ORFS) floorplan
 	$(TOP_EARLY_ORFS) place
+
+# The two abstracts must agree, since the placement of one is routed against the other.
+$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/stamps/final.sha
+	cmp $(TOP_EARLY_VIEWS)/npu_tile.lef $(TOP_FINAL_VIEWS)/npu_tile.lef
+	$(TOP_FINAL_ORFS) clean_cts clean_route clean_finish
 	$(TOP_FINAL_ORFS) cts
 	cp $(TOP_FINAL_RESULTS)/4_cts.odb $(TOP_FINAL_RESULTS)/4_cts_eco_in.odb
 	set -e; previous=4_cts_eco_in; for step in shift:fast shift:slow func:fast func:slow; do \
