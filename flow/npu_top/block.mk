@@ -73,7 +73,9 @@ top-early: $(BUILD)/npu_top/synth.v
 # the abstract is the same as the routed tile's. The clock tree, routing and finishing read the routed
 # tile's views, since the top's registers are balanced to the tile's insertion that they state. Between
 # the clock tree and routing, a timing ECO in each mode and at each corner repairs what the flow's
-# functional repair does not see (cts_eco.tcl). Each part runs at a fixed
+# functional repair does not see (cts_eco.tcl); after routing, a second one repairs setup and hold on the
+# extracted wires in the functional mode and routes the top again, globally in its last run and then in
+# detail by the flow's own step (route_eco.tcl). Each part runs at a fixed
 # thread count, so that it repeats exactly. A last ECO renames any net that shares a port's
 # name and connects held cells' supplies (final_eco.tcl), with no change of geometry. Placement runs again
 # from synthesis when the content of its inputs changes (the tile's clock tree views, the top's RTL and
@@ -92,6 +94,10 @@ TOP_FINAL_ORFS = $(TOP_FINAL_MAKE) NUM_CORES=$(TOP_FINAL_THREADS) TILE_ABSTRACT_
 # since the first routed top read 29.9 ps worse at sign-off than the flow's last estimate.
 TOP_ECO_SETUP_MARGIN := 30
 TOP_ECO_HOLD_MARGIN := 15
+# The timing ECO after routing (route_eco.tcl) works on extracted wires, with one corner loaded as
+# sign-off loads it, so it repairs to small margins: setup at SS, hold at SS and then at FF.
+TOP_ROUTE_ECO_SETUP_MARGIN := 5
+TOP_ROUTE_ECO_HOLD_MARGIN := 5
 # The top's placement reads the tile's views from its clock tree database; the clock tree, routing and
 # finishing read the routed tile's views and GDS. Each part has its own stamp of input checksums.
 TOP_UNITS := $(foreach unit,npu_pkg npu_top npu_clock_root npu_clock_mux npu_clock_gate npu_sync npu_reset_ctrl \
@@ -146,6 +152,19 @@ $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/s
 	done
 	cp $(TOP_FINAL_RESULTS)/4_cts_eco_func_slow.odb $(TOP_FINAL_RESULTS)/4_cts.odb
 	$(TOP_FINAL_ORFS) route
+	cp $(TOP_FINAL_RESULTS)/5_route.odb $(TOP_FINAL_RESULTS)/5_route_eco_in.odb
+	set -e; previous=5_route_eco_in; for step in place:slow route:fast; do \
+	  eco=$${step%:*}; corner=$${step#*:}; \
+	  $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/route_eco.tcl) RUN_LOG_NAME_STEM=5_eco_$$eco \
+	    CORNERS=$$corner ECO_STEP=$$eco ECO_IN=$$previous ECO_OUT=5_route_eco_$$eco \
+	    ECO_SDC=$(abspath constraints)/npu_top.func.sdc ECO_SETUP_MARGIN=$(TOP_ROUTE_ECO_SETUP_MARGIN) \
+	    ECO_HOLD_MARGIN=$(TOP_ROUTE_ECO_HOLD_MARGIN); \
+	  grep -q "^route_eco $$eco $$corner: done" $(TOP_WORK)/logs/asap7/npu_top/final/5_eco_$$eco.log; \
+	  previous=5_route_eco_$$eco; \
+	done
+	cp $(TOP_FINAL_RESULTS)/5_1_grt.odb $(TOP_FINAL_RESULTS)/5_1_grt_flow.odb
+	cp $(TOP_FINAL_RESULTS)/5_route_eco_route.odb $(TOP_FINAL_RESULTS)/5_1_grt.odb
+	$(TOP_FINAL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FINAL_ORFS) finish
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/final_eco.tcl) RUN_LOG_NAME_STEM=6_eco
 	grep -q "^final_eco: done" $(TOP_WORK)/logs/asap7/npu_top/final/6_eco.log
