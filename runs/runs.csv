@@ -17,3 +17,5 @@ route-tile-pes3-141-b,npu_tile,signoff,0.4,0.0,3.5,0,0,7752,,642a7e5
 route-top-trial,npu_top,route,-18.1,-853,-161.8,0,0,2028,15114,de959d2
 route-top-first,npu_top,signoff,-19.9,-747,-147.1,0,238,2052,15443,f42c0a0
 route-top-second,npu_top,cts,-213.5,,-43.3,,,,,cea8bee
+route-top-third,npu_top,route,-54.6,,-24.1,0,0,,,af8de57
+route-top-fourth,npu_top,signoff,-29.2,-317,1.2,0,0,2164,16524,c923177

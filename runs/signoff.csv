@@ -23,16 +23,16 @@ npu_top,bench_idle_start_ns,10532.7
 npu_top,bench_load_end_ns,10474.6
 npu_top,bench_load_start_ns,940.9
 npu_top,bench_mac_util_pct,89.6
-npu_top,cell_area_um2,2052.34
+npu_top,cell_area_um2,2163.56
 npu_top,core_area_um2,201581
 npu_top,die_area_um2,211335
 npu_top,excepted_endpoints,100
 npu_top,exceptions,18
-npu_top,hold_slack_ns,-0.14706
+npu_top,hold_slack_ns,0.001167
 npu_top,max_delays_ns,15.909
 npu_top,period_ns,10
-npu_top,power_mw,416.639
-npu_top,setup_slack_ns,-0.019914
+npu_top,power_mw,416.849
+npu_top,setup_slack_ns,-0.029154
 npu_top,synth_cells,12188
 npu_top,timed_endpoints,14057
-npu_top,wire_length_um,174504
+npu_top,wire_length_um,180140
