@@ -106,8 +106,7 @@ PASS for ir (``SIGNOFF PARTIAL``).
 figure                         run route-top-first             this run
 ============================== =============================== ===============================
 setup, func SS                 -19.9 ps (108 endpoints)        -29.2 ps (52 endpoints)
-hold, worst of every mode      -147 ps (shift SS)              +1.2 ps (func and shift FF)
-and corner
+hold, worst mode and corner    -147 ps (shift SS)              +1.2 ps (func and shift FF)
 slew over 0.32 ns              2,293 pins, 67.75 ns            47 pins, 1.366 ns
 ports without buffer           8                               0
 port skew, clk_core at SS      293 ps                          79.4 ps
@@ -180,5 +179,5 @@ flat-timing                     FAIL    func SS: setup -36 ps on 143 endpoints (
 Not run
 -------
 
-The DRC ran on the 434 windows that the tool draws, not on the whole die. ``make handoff`` was not run on
-this build.
+The DRC ran on the 434 windows that the tool draws, not on the whole die. ``make handoff`` then collected
+the views of both levels from this build, with the top's abstract and Liberty written one corner a session.

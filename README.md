@@ -16,7 +16,7 @@ with 24 checks passed. Four of its failures were pending rows whose misses are g
 buffers). Three misses remain and stand in `signoff/pending` with their figures: setup -29.2 ps at SS on 52
 endpoints, clock slew over 0.32 ns on 47 pins, and 79.4 ps of port skew at the lock synchronizer. The DRC of
 both levels ran on the windows that the tool draws, not on the whole die. `make handoff` collected the views of
-both levels from the first routed top and was not run on the latest.
+both levels from the latest build.
 
 ## Targets and measured results
 
