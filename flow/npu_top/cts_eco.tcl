@@ -1,23 +1,6 @@
-# Timing ECO on the top's clock tree database, one mode and one corner a run, before routing.
-#
-# The flow repairs timing in the functional mode only. The first routed top then missed hold by 35.6 ps at
-# SS in the functional mode and by 147 ps at SS in the shift mode, where every input counts from the scan
-# clock's mean arrival and the AXI port registers sit about 90 ps after it, and setup by 19.9 ps at SS in
-# the functional mode, 29.9 ps below the flow's last estimate. The flow's SDC holds scan_en by case
-# analysis, so it never saw the scan flops' SI checks in the functional mode or their D checks in the
-# shift mode, which sign-off judges.
-#
-# Each run loads one corner (CORNERS), as sign-off does: with both loaded, the registers' mean clock
-# arrival, from which the SDC counts the port delays, came out 38 ps later than sign-off's in the shift mode
-# at SS. It reads the clock tree database, estimates the wires from placement as the tree step does, reads
-# the mode's SDC (ECO_MODE: shift or func), repairs hold (and, in the functional run at the slow corner,
-# setup first, to a wider margin than the flow's), and places the new and resized cells with every other
-# cell locked. It writes ECO_OUT.odb and reports worst slack before and after. The runs go shift at FF and
-# SS, then functional at FF and SS, so that the last run repairs any setup path at SS that a hold repair at
-# FF made longer. Routing follows, with the flow's own repair after global routing.
-#
-# Environment: ECO_MODE, ECO_IN (database name in RESULTS_DIR, without .odb), ECO_OUT, ECO_SDC (path of
-# the mode's SDC), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), CORNERS (one of slow and fast).
+# The flow repairs in the functional mode with scan_en held, so it never sees the scan flops' SI checks in
+# that mode or their D checks in the shift mode, which sign-off judges. Each run loads one corner, since
+# with both loaded the registers' mean clock arrival, from which the port delays count, came out 38 ps late.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set mode $::env(ECO_MODE)
