@@ -11,6 +11,10 @@ create_generated_clock -name clk_axi -source [get_pins u_clock_root.u_axi_gate.u
   -edges {1 2 5} [get_pins u_clock_root.u_axi_gate.u_icg/GCLK]
 create_generated_clock -name clk_axi_fwd -source [get_pins u_clock_root.u_axi_gate.u_icg/GCLK] -master_clock clk_axi \
   -divide_by 1 [get_ports s_axi_aclk]
+# The SoC launches and captures the stream ports on stream_clk, the ungated core clock forwarded from
+# the west edge.
+create_generated_clock -name clk_core_fwd -source [get_pins u_pll/CLKOUT] -master_clock clk_core \
+  -divide_by 1 [get_ports stream_clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -22,23 +26,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # STREAM PORTS
-# Against the mean arrival of the core clock at the registers.
+# Against the forwarded core clock at its port.
 set stream_inputs [get_ports {ifm_in_data* ifm_in_valid wgt_in_data* wgt_in_valid ofm_out_ready}]
 set stream_outputs [get_ports {ifm_in_ready wgt_in_ready ofm_out_data* ofm_out_valid}]
-set core_outside [at_mean_arrival clk_core]
-set_input_delay {*}$core_outside -max 455 $stream_inputs
-set_input_delay {*}$core_outside -min 0 $stream_inputs
-set_output_delay {*}$core_outside -max 410 $stream_outputs
-set_output_delay {*}$core_outside -min 0 $stream_outputs
-
-# The forwarded core clock is an output with a bounded delay: each edge leaves the die no earlier than
-# the same edge of the registers' mean clock and within half a core cycle after it, so the clock tree
-# must hold its branch to the port back to the registers' insertion. The falling edge is judged
-# against the falling clock edge that launches it.
-set_output_delay {*}$core_outside -rise -max 455 [get_ports stream_clk]
-set_output_delay {*}$core_outside -rise -min 0 [get_ports stream_clk]
-set_output_delay {*}$core_outside -clock_fall -fall -max 455 -add_delay [get_ports stream_clk]
-set_output_delay {*}$core_outside -clock_fall -fall -min 0 -add_delay [get_ports stream_clk]
+set_input_delay -clock clk_core_fwd -max 455 $stream_inputs
+set_input_delay -clock clk_core_fwd -min 0 $stream_inputs
+set_output_delay -clock clk_core_fwd -max 410 $stream_outputs
+set_output_delay -clock clk_core_fwd -min 0 $stream_outputs
 
 # AXI4-LITE
 # Against the forwarded register clock at its port.

@@ -26,3 +26,7 @@ corner = "SS"
 macro_mw.fakeram_256x64 = 1.6
 macro_mw.fakeregfile_128x64 = 1.2
 macro_mw.fakeram7_64x28 = 0.3
+
+[[goal]]
+figure = "die_area_um2"
+max = 19600

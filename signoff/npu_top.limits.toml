@@ -28,6 +28,12 @@ period_ns = 1.818
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
+name = ["clk_core_fwd"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
 name = ["clk_ref"]
 modes = ["func", "shift"]
 period_ns = 10.0
@@ -44,6 +50,7 @@ name = ["ifm_in_*", "wgt_in_*", "ofm_out_*"]
 modes = ["func"]
 input_ns = [0.0, 0.455]
 output_ns = [0.0, 0.410]
+against = "pin"
 
 [[timing.port]]
 name = ["s_axi_*", "irq"]
@@ -75,3 +82,7 @@ macro_mw.npu_pll = 3.0
 [[goal]]
 figure = "bench_mac_util_pct"
 min = 75
+
+[[goal]]
+figure = "die_area_um2"
+max = 207500
