@@ -2,61 +2,264 @@ CAPERS-NPU integration notes
 ============================
 
 CAPERS-NPU is delivered as one hard block, ``npu_top``, with its eight ``npu_tile`` copies and the PLL inside. The SoC
-connects its stream fabric to the west edge, its AXI4-Lite interconnect, reset and PLL controls to the south edge, and
-its supplies to the bumps above the block. These notes list what the SoC must provide and what it receives. The ports,
-registers and protocols are specified in the interface notes (CAPERS-NPU ports and registers).
+connects its stream fabric and the test controller to the west edge, its AXI4-Lite interconnect, resets and PLL controls
+to the south edge, and its supplies to bumps above the block. These notes list what the SoC must provide and what it
+receives. The ports, registers and protocols are specified in the interface notes (CAPERS-NPU ports and registers).
 
-Supplies
---------
+The measured figures below come from run route-top-fourth, the last complete build of both levels. A new build is in
+progress, and its figures will replace these.
 
-=========== ========= =============================================================================================
-net         nominal   feed
-=========== ========= =============================================================================================
-``VDD``     0.7 V     bump array on M9 at a 50 um pitch over the whole block
-``VSS``     0 V       bump array on M9 at a 50 um pitch, interleaved with VDD
-``VDDPLL``  0.7 V     two bumps directly above the PLL in the south-west corner, nothing else
-=========== ========= =============================================================================================
+Clocks
+------
 
-Timing and power are signed off at the SS corner, 0.63 V. The PLL's ground is joined to core ``VSS`` by a ring inside its keep-out, so the SoC provides no separate PLL ground.
-The static IR budget is shared between the levels: 1.0% inside a tile and 2.0% in the top, which also binds
-``VDDPLL``. The SoC's own package and bump drop is not part of either.
+The block makes its own core clock. The SoC gives a 100 MHz reference and receives two forwarded clocks, on which its
+stream logic and its AXI master must run.
 
-Clocks and resets
------------------
+=============== ==== ========= ===================================================================================
+port            dir  period    use
+=============== ==== ========= ===================================================================================
+``pll_ref_clk`` in   10 ns     PLL reference, asynchronous to every other clock
+``stream_clk``  out  909 ps    ungated core clock, for the SoC's stream logic
+``s_axi_aclk``  out  1818 ps   core clock with every second pulse removed, for the SoC's AXI master and ``irq``
+``scan_clk``    in   10 ns     shift clock, used only with ``test_mode`` high
+=============== ==== ========= ===================================================================================
 
-The SoC gives a 100 MHz reference on ``pll_ref_clk`` and sets ``pll_cfg_mult`` to 11 for the 1.1 GHz core clock. It
-raises ``pll_cfg_en`` with both resets asserted, waits until ``s_axi_aclk`` runs (it starts at the first lock, 64
-reference cycles later), and then releases ``rst_n`` and ``s_axi_aresetn`` in either order. It lowers ``pll_cfg_en`` only with ``rst_n`` low, and holds ``rst_n`` low for at least two core periods
-whenever it asserts it.
+**PLL configuration.** The SoC drives three static inputs, which go through port buffers beside the keep-out to the
+PLL's south pins.
 
-The block returns two clocks:
+* ``pll_cfg_mult`` sets the multiplier. It is 11 for the 909 ps core clock, and a larger value gives a clock faster
+  than the block is timed for. It is changed only while ``pll_cfg_en`` is low.
+* ``pll_cfg_en`` starts the PLL. ``stream_clk`` carries the PLL output from then on, and its frequency holds once the
+  PLL has locked, 64 reference cycles (640 ns) after the rise.
+* The lock is not a port. It is synchronized on the core clock, starts ``s_axi_aclk`` and reads as STATUS.PLL_LOCK.
+  Lowering ``pll_cfg_en`` drops the lock and stops both forwarded clocks, so the SoC lowers it only with ``rst_n``
+  low.
 
-* ``stream_clk`` is the ungated core clock. The SoC's stream logic must run on it, since the stream ports are
-  timed against it (455 ps input delay and 410 ps output delay, counted from the block's mean register clock).
-* ``s_axi_aclk`` is the core clock with every second pulse removed, so it rises every 1818 ps and is high for one
-  high phase of the PLL output (454.5 ps at the PLL's nominal 50% duty, less the distortion of the tree and the
-  pad, which is not measured yet). It starts a few core cycles after the first lock and stops while ``pll_cfg_en``
-  is low. The SoC's AXI master must run on it. The AXI ports have 730 ps each way.
+In the constraints the reference is ``clk_ref``. The configuration inputs are bounded to one reference cycle with no
+hold check, and the path from the PLL's LOCK to its synchronizer to one core cycle.
+
+**Forwarded clocks.** Each synchronous port is timed against a generated clock on its forwarded clock's own pin, so
+the budgets count from the edge that the SoC sees at the block's boundary.
+
+==================================== ================ ================================ ========= =========
+ports                                clock            defined as                       input     output
+==================================== ================ ================================ ========= =========
+``ifm_in_*``, ``wgt_in_*``,          ``clk_core_fwd`` ``clk_core`` (``u_pll/CLKOUT``)   455 ps    410 ps
+``ofm_out_*``                                         divided by 1 on ``stream_clk``
+``s_axi_*``, ``irq``                 ``clk_axi_fwd``  ``clk_axi`` divided by 1 on       730 ps    730 ps
+                                                      ``s_axi_aclk``
+==================================== ================ ================================ ========= =========
+
+The input delay is the latest arrival after the clock edge at the pin, and the output delay is the time that the SoC
+needs before its next capturing edge. Both have a minimum of 0. Every port is timed with a BUFx4_ASAP7_75t_L driver
+and a 10 fF load, and every clock with 27 ps of setup and 8 ps of hold uncertainty and 5% OCV.
+
+``s_axi_aclk`` rises with every second core rising edge and is high for one high phase of the PLL output, 454.5 ps at
+the PLL's nominal 50% duty, less the distortion of the tree and the pad driver. That distortion has not been
+measured, so the SoC's AXI master must be checked against the 454.5 ps high time with its own margin. The constraints
+hold the ``s_axi_aclk`` pin between 0 and 909 ps after the register clock's mean arrival at the registers.
 
 Both forwarded clocks leave the die with no fixed phase to anything outside, so the SoC must not retime them against
 its own PLL.
 
+**Scan clock.** With ``test_mode`` high the root mux takes ``scan_clk`` and both forwarded clocks carry it. In shift
+mode (``clk_scan``, 100 MHz) every synchronous port is held to half the scan period either way from the scan clock's
+mean arrival at the registers.
+
+Resets
+------
+
+Both reset pins are active low and asynchronous. Each has a two-flop synchronizer on its domain's clock. Until the
+PLL has locked, a low pin takes effect at once and the core domain is held in reset. The interface notes (section
+Resets) give the cycle-exact behaviour. In the table, edge m is the first edge of the domain's clock that samples the
+pin high again.
+
+================= ====================================== ======================== ==================================
+reset             alone it does                          minimum low time         first access accepted after it
+================= ====================================== ======================== ==================================
+``rst_n``         resets the sequencer, the ingresses,   two core periods         first AXI write at the first
+                  the egress and all eight tiles. A      (1818 ps) once locked    ``s_axi_aclk`` edge from m + 4,
+                  running layer is lost without DONE.                             reads go on throughout. The stream
+                  The registers keep their values and                             readies open only when a layer
+                  both forwarded clocks keep running                              starts
+``s_axi_aresetn`` resets the register interface. RW      not given in the         AWREADY, WREADY and ARREADY are
+                  registers, DONE and CYCLES return to   interface notes, see     high at edge m + 2, and a
+                  0 and transfers in progress are        below                    transfer can complete there
+                  dropped. A running layer goes on
+================= ====================================== ======================== ==================================
+
+The interface notes state no minimum for ``s_axi_aresetn``. Once locked, its synchronizer samples the pin only at
+rising edges of ``s_axi_aclk``, so a pulse takes effect only if one of them sees it low. A low time longer than one
+``s_axi_aclk`` period (1818 ps) always contains such an edge. The testbench holds it low for more than twelve register
+cycles.
+
+At power-up the SoC:
+
+1. holds ``rst_n`` and ``s_axi_aresetn`` low and sets ``pll_cfg_mult`` to 11,
+2. raises ``pll_cfg_en``,
+3. waits until ``s_axi_aclk`` runs, which starts a few core cycles after the lock (64 reference cycles),
+4. releases ``rst_n`` and ``s_axi_aresetn`` in either order.
+
+In shift mode both reset pins are held high.
+
+Power
+-----
+
+=========== ========= ======== ==========================================================================
+net         nominal   SS       feed
+=========== ========= ======== ==========================================================================
+``VDD``     0.7 V     0.63 V   bumps on M9 every 50 um both ways, over the whole die except the keep-out
+``VSS``     0 V                bumps on M9 every 50 um, offset by half a pitch from VDD
+``VDDPLL``  0.7 V     0.63 V   two bumps directly above the PLL body, nothing else
+=========== ========= ======== ==========================================================================
+
+* Each bump is modelled as feed points on the M9 straps of its net under a 16 um pad, four points 4 um apart on each
+  strap. The sign-off configuration of run route-top-fourth holds 80 ``VDD`` bumps (640 points), 83 ``VSS`` bumps (636
+  points) and 2 ``VDDPLL`` bumps (8 points). The bump lists follow the die and are written again for each outline.
+* The top's grid has M8 and M9 straps 2.0 um wide on an 8 um pitch for each ``VDD`` and ``VSS`` pair, over the whole
+  die. M7 straps tie them to the tiles' M6 power pins. The tiles have their own grid from M1 to M6.
+* The PLL body (40 x 40 um at (10, 10)) sits inside a 10 um keep-out, (0, 0) to (60, 60). No cell stands in it and no
+  signal other than the PLL's own crosses it. The core straps stop at its edge.
+* ``VDDPLL`` has its own M7 to M9 straps over the PLL. The PLL's ground reaches core ``VSS`` through a ``VSS`` ring
+  inside the keep-out, so the SoC provides no separate PLL ground. The PLL draws 3 mW.
+* The top's abstract has three power pins, ``VDD``, ``VSS`` and ``VDDPLL``.
+
+The static IR limit of 3% is shared between the levels, 1.0% inside a tile and 2.0% in the top, which also binds
+``VDDPLL`` (its own limit is 2%). The SoC's package and bump drop is not part of either. Power is taken at SS, with
+the SRAMs at the specification's figures for IR.
+
+=============================================== ======================== ============ ===============================
+figure                                          measured                 limit        run
+=============================================== ======================== ============ ===============================
+static IR, tile ``VDD`` / ``VSS``               0.675% / 0.670%          1.0%         route-top-fourth,
+                                                (4.25 / 4.22 mV)                      ``make ir-report-tile``
+static IR, top ``VDD`` / ``VSS``                1.429% / 1.809%          2.0%         route-top-fourth,
+                                                (9.00 / 11.39 mV)                     ``make ir-report-top``
+static IR, ``VDDPLL``                           0.475% (2.99 mV)         2%           route-top-fourth,
+                                                                                      ``make ir-report-top``
+power at sign-off, one tile                     50.95 mW                              route-top-fourth
+power at sign-off, whole block (tiles at        416.85 mW                             route-top-fourth
+50.95 mW each, PLL at 3 mW)
+standard cells under the workload, one tile     22.19 mW (SRAMs 33.61)                route-top-fourth,
+                                                                                      ``make idle-power-tile``
+standard cells under the workload, whole die    184.39 mW                             route-top-fourth,
+                                                                                      ``make idle-power-top``
+idle standard cells, one tile                   1.033 mW, 4.66% of load  15%          route-top-fourth,
+                                                                                      ``make idle-power-tile``
+idle standard cells, whole die                  9.560 mW, 5.18% of load  15%          route-top-fourth,
+                                                                                      ``make idle-power-top``
+=============================================== ======================== ============ ===============================
+
+The idle window is the thousand cycles between frames after the workload's layer, with the PLL locked. The SRAM
+power rests on the SRAMs' typical-only Liberty, so it is an estimate.
+
 Test
 ----
 
-``test_mode`` selects ``scan_clk`` at the clock root, opens every clock gate and bypasses the register clock divider.
-``scan_en`` then shifts the ten chains from ``scan_in[9:0]`` to ``scan_out[9:0]`` at up to 100 MHz. Chains 0 to 3 run
-through row 0 of the tiles, chains 4 to 7 through row 1, and chains 8 and 9 through the top's own flops. Every scan flop
-drives the next from its inverted output, so a chain of odd length inverts the data it passes.
+``test_mode`` selects ``scan_clk`` at the clock root, opens every clock gate and makes the register clock gate pass
+every pulse. ``scan_en`` high then shifts the ten chains from ``scan_in[9:0]`` to ``scan_out[9:0]`` at up to 100 MHz.
+
+=========== ============================================ ============
+chains      path                                         flops each
+=========== ============================================ ============
+0 to 3      row 0, ``u_tile_r0c0`` to ``u_tile_r0c3``    7,368
+4 to 7      row 1, ``u_tile_r1c0`` to ``u_tile_r1c3``    7,368
+8           the top's own flops                          1,134
+9           the top's own flops                          1,135
+=========== ============================================ ============
+
+The lengths are those that ``make scan-shift-top`` traced and shifted in run route-top-fourth. A row chain passes
+1,842 flops in each of its four tiles. A full load takes 7,368 shifts, about 74 us at 100 MHz.
+Every scan flop drives the next from its inverted output, so a chain of odd length (chain 9) inverts the data it
+passes. Synchronizer flops are on no chain. In functional mode ``test_mode`` and ``scan_en`` are held low, and the
+scan ports carry no data.
 
 Hand-off views
 --------------
 
-The SoC needs these views of the routed block, each for SS, TT and FF where it has a corner: the GDS, the abstract
-LEF, Liberty timing views written one corner to a session and from an SDC without a driving cell, the gate-level
-netlist, the SPEF of each corner, and the SDC of each mode. For the tile they are built by ``make tile-final
-tile-views`` (``build/npu_tile/views/routed``). The top is not routed yet, so its views are not built. The PLL's own LEF and Liberty
-views are written by the project from the PLL data sheet and are kept in ``views/``.
+``make handoff`` collects the views of both levels and the PLL in ``build/handoff``, after building whatever is out
+of date. The GDS, netlist and SPEF are copies of the flow's final results.
 
-The timing views rest on the SRAMs' typical-only Liberty with a 10% derate, so every figure that passes through an
-SRAM is an estimate.
+============================ ============================================ ======================== ==================
+view                         files                                        contents                 made by
+============================ ============================================ ======================== ==================
+GDS, top                     ``npu_top/final.gds``                        the eight tiles merged,  ``make top-final``
+                                                                          the PLL and the SRAMs
+                                                                          as empty cells
+GDS, tile                    ``npu_tile/final.gds``                       the SRAMs as empty cells ``make tile-final``
+abstract LEF                 ``npu_top/npu_top.lef``,                     pins, power pins and     ``make top-views``,
+                             ``npu_tile/npu_tile.lef``                    obstructions             ``make tile-views``
+Liberty, SS, TT and FF       ``npu_top/npu_top_{slow,typ,fast}.lib``,     one corner loaded per    ``make top-views``,
+                             ``npu_tile/npu_tile_{slow,typ,fast}.lib``    session, routed          ``make tile-views``
+                                                                          database with its SPEF
+netlist                      ``npu_top/final.v``, ``npu_tile/final.v``                             ``make top-final``,
+                                                                                                   ``make tile-final``
+SPEF                         ``npu_top/final.spef``,                      one extraction per       ``make top-final``,
+                             ``npu_tile/npu_tile.spef``                   level                    ``make tile-final``
+SDC, func and shift          ``npu_top/npu_top.{func,shift}.sdc``,        copies of the            ``make handoff``
+                             ``npu_tile/npu_tile.{func,shift}.sdc``       constraints
+PLL LEF                      ``npu_pll/npu_pll.lef``                      40 x 40 um body, pins,   the PLL views'
+                                                                          M1 to M6 obstructed      generator
+PLL Liberty, SS, TT and FF   ``npu_pll/npu_pll_{ss,tt,ff}.lib``           pins and the LOCK arc    the PLL views'
+                                                                                                   generator
+PLL model                    ``tb/models/npu_pll.sv`` (not copied)        behavioural, lock after  written by hand
+                                                                          64 reference cycles
+============================ ============================================ ======================== ==================
+
+The PLL's views are written from its data sheet by their generator (``views/npu_pll_views.py``, run by hand) and kept
+in ``views/``, and ``make handoff`` copies them. We ran the generator again, and its output matched the kept files
+byte for byte. The tile's Liberty is written from its SDC with ``TILE_TIMING_VIEWS`` set, which leaves the clock port
+undriven, since ``write_timing_model`` would count a driver into every arc. The top's Liberty is written from its
+functional SDC as it stands, which drives every input with BUFx4_ASAP7_75t_L, the clock inputs included.
+
+``make check-views`` loads the top's views in a fresh OpenROAD session for each corner: the kit's technology and cell
+LEFs, the top's abstract and Liberty and the PLL's LEF and Liberty. It links them under a wrapper made from the
+RTL's port list and fails on a missing or unreadable file, a reader's error, a port count that differs from the RTL,
+a wrapper port without its pin, or a Liberty without arcs. ``make check-views-selftest`` shows it failing on nine
+broken copies of the views and on an RTL port line that the wrapper's writer can't parse. On the views of run
+route-top-fourth it gave the same lines at SS, TT and FF, here at SS:
+
+.. code-block:: text
+
+   rtl ports: 340 (219 in, 121 out)
+   PASS liberty ports: 219 in, 121 out
+   PASS lef pins: 219 in, 121 out, supplies VDD VDDPLL VSS, 697.200 x 303.120 um
+   PASS connections: every wrapper port reaches its pin of npu_top
+   PASS arcs: 4 (Reg Clk to Q 2, max clock tree path 1, min clock tree path 1)
+   NOTE arcs: 2 of 340 ports have one (pll_ref_clk s_axi_aclk)
+   VIEWS PASS npu_top SS
+
+Known limits and open items
+---------------------------
+
+* The block is not signed off. The tile gave ``SIGNOFF PASS npu_tile`` with 28 checks passed, and the top gave
+  ``SIGNOFF FAIL npu_top`` with 24 passed (run route-top-fourth). The three misses of the top stand in the pending
+  list with their figures:
+
+  * setup -29.2 ps at SS on 52 endpoints, from the sequencer into the weight ingress,
+  * clock and data slew over 0.32 ns on 47 pins, worst 1.366 ns at the scan enable of a tile reset register,
+  * port skew of 79.4 ps at SS (47.8 ps at TT), where the lock synchronizer is clocked 79 ps after the port
+    registers' mean.
+
+* Flat timing across both levels misses too. In functional mode at SS setup is -36 ps on 143 endpoints, and at FF
+  hold is -3 ps on 2 paths from the top into a tile, in both modes (run route-top-fourth, ``make flat-timing``).
+* The top's Liberty has no arc on the stream ports, the AXI ports or ``irq``. Its four arcs at each corner are the
+  clock tree paths of ``pll_ref_clk`` and two arcs from ``s_axi_aclk`` to itself, which OpenSTA reads with warning
+  STA-1212 (timing group from output port). The core and register clocks start inside the block, so the SoC must
+  time these ports from the SDC budgets above and not from the Liberty.
+* The hand-off has one SPEF per level, from one extraction, and not one per corner.
+* The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival at the
+  registers, so they read only where that is installed. The functional SDC creates ``clk_scan`` only when
+  ``SIGNOFF_MODE`` is set.
+* The build and views of run route-top-fourth timed the stream ports against ``clk_core`` at the registers' mean
+  arrival, with a bounded delay on the ``stream_clk`` pin. The constraint on ``clk_core_fwd`` described above came
+  after it, and no routed build has been timed with it yet.
+* The high time of ``s_axi_aclk`` at the pin is not measured.
+* The SRAMs are the flow platform's fake macros (``fakeram``), with abstract views and typical-only Liberty that the
+  constraints derate by 10%. Every figure that passes through an SRAM is therefore an estimate, and their cells are
+  empty in both GDS files.
+* DRC ran on the windows that the tool draws, 434 of 2,170 on the top and 45 of 225 on the tile, not on the whole
+  die.
+* The block has 496,508 cells routed against the specification's about 206,000, a listed miss.
+* ``report_lib_cell`` of the installed OpenROAD (26Q2) stops with a segmentation fault on both levels' Liberty views
+  when it reaches their clock tree path arcs, which have no from pin. Reading and linking the views are not affected.

@@ -58,7 +58,7 @@ specification accepts, was chosen from the first synthesis (runs/synth-tile-firs
 | `flow/` | flow settings and hook scripts per block (`npu_tile`, `npu_top`) and the shared Tcl library |
 | `views/` | PLL LEF and Liberty (SS, TT, FF) written from its data sheet, with their generator |
 | `signoff/` | sign-off configuration of each level; the `*.limits.toml` files are locked |
-| `scripts/` | the project's own checks: floorplan and scan targets, scan shift simulation, SLVT share, flat timing, clock report, idle power, IR drop per net, PLL keep-out |
+| `scripts/` | the project's own checks: floorplan and scan targets, scan shift simulation, SLVT share, flat timing, clock report, idle power, IR drop per net, PLL keep-out, hand-off view load |
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration notes, design review |
 | `runs/` | run table (`runs.csv`), a record of each run that decided something, and layout pictures |
 
@@ -85,7 +85,9 @@ the default `THREADS=8` (commit a70e7a9).
 `make signoff` builds both levels from a clean checkout to GDS (the routed tile and its views, then the top against
 them), runs the sign-off command on each and then the project's own checks, and fails if any of them failed.
 `make handoff` collects GDS, abstract, Liberty, netlist, SPEF and SDC of both levels and the PLL's views in
-`build/handoff`. The PLL keep-out self-test (`make check-keepout-selftest`) needs a placed top and is not in CI.
+`build/handoff`. `make check-views` then loads the top's abstract and Liberty with the PLL's views in OpenROAD, one
+corner a session, and `make check-views-selftest` shows it failing on broken copies. The PLL keep-out self-test
+(`make check-keepout-selftest`) needs a placed top and is not in CI.
 
 Other targets: `make model` (Murphi models, outside CI), `make tile-synth tile-place tile-cts tile-final
 tile-views`, `make top-synth top-place top-final top-views`, `make whitebox`, `make fourstate`, `make unit`,
