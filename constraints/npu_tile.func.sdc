@@ -25,13 +25,15 @@ set_timing_derate -cell_delay -early 0.90 $srams
 set_timing_derate -cell_delay -late 1.10 $srams
 
 # DRIVERS AND LOADS
-set inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
+# The session that writes the tile's timing views drives no port, since write_timing_model would count
+# the driver's delay into every arc of the view. It gives the ports the slews that the top's H-tree
+# leaves and data drivers deliver at the tile's pins instead.
 set_load 10 [all_outputs]
-# The clock port is driven like the others, except in the session that writes the tile's timing
-# views: write_timing_model would count this driver into every arc of the view.
-if {![info exists ::env(TILE_TIMING_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+if {[info exists ::env(TILE_TIMING_VIEWS)]} {
+  set_input_transition $::env(TILE_VIEW_INPUT_SLEW) [all_inputs -no_clocks]
+  set_input_transition $::env(TILE_VIEW_CLOCK_SLEW) [get_ports clk]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 
 # PORT BUDGETS

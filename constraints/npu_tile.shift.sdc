@@ -21,14 +21,8 @@ set_timing_derate -cell_delay -early 0.90 $srams
 set_timing_derate -cell_delay -late 1.10 $srams
 
 # DRIVERS AND LOADS
-set inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
-# The clock port is driven like the others, except in the session that writes the tile's timing
-# views: write_timing_model would count this driver into every arc of the view.
-if {![info exists ::env(TILE_TIMING_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-}
 
 # PORT BUDGETS
 # The functional budgets as shares of the scan period: inputs at 30%, outputs leaving 75%.

@@ -11,7 +11,7 @@ TARGETS = {
     "npu_tile": {
         "max_layer": "M6",
         "chains": 4,
-        "utilization_pct": {"placed": (35.0, 53.0), "routed": (51.0, 55.0)},
+        "utilization_pct": {"placed": (35.0, 53.0), "routed": (52.5, 54.0)},
         "pin_sides": [
             (r"^(act|wgt|psm)_n_", "N"),
             (r"^(act|wgt|psm)_e_", "E"),

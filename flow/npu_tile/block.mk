@@ -110,21 +110,30 @@ $(TILE_BUILD)/final.odb: $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/synth.v
 # HAND-OFF VIEWS
 # Abstract and timing views of the routed tile, with its extracted parasitics, one corner per session
 # so that the fast view does not get the slow corner's clock-to-output. The SDC is read with
-# TILE_TIMING_VIEWS set, which leaves out the clock port's driver. They go to a folder of their own
-# beside the placed tile's views, under the same names, so the top takes them with -D tile_views.
+# TILE_TIMING_VIEWS set, which drives no port and sets the slews below instead, those that flat timing of
+# run route-top-fourth measured at the tile's pins: on the clock pin the H-tree leaf's, less the 17 to
+# 18 ps that the tile's own port net adds; on the data pins the limit that the views then set, at SS, and
+# the low end at FF, so that hold errs short. view_limits.py then adds the tile's own OCV to the check arcs,
+# which write_timing_model leaves out, and the slew limit on the link inputs. They go to a folder of their
+# own beside the placed tile's views, under the same names, so the top takes them with -D tile_views.
+TILE_VIEW_SLEWS_slow := TILE_TIMING_VIEWS=1 TILE_VIEW_INPUT_SLEW=40 TILE_VIEW_CLOCK_SLEW=15
+TILE_VIEW_SLEWS_typ := TILE_TIMING_VIEWS=1 TILE_VIEW_INPUT_SLEW=25 TILE_VIEW_CLOCK_SLEW=12
+TILE_VIEW_SLEWS_fast := TILE_TIMING_VIEWS=1 TILE_VIEW_INPUT_SLEW=10 TILE_VIEW_CLOCK_SLEW=10
+TILE_VIEW_INPUTS := $(TILE_SDC) flow/npu_tile/block.mk flow/npu_tile/view_limits.py
 TILE_VIEWS_WORK := $(abspath $(TILE_BUILD))/views_work
 TILE_VIEWS_RESULTS := $(TILE_VIEWS_WORK)/results/asap7/npu_tile/base
-TILE_VIEWS_ORFS = TILE_TIMING_VIEWS=1 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
+TILE_VIEWS_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
   WORK_HOME=$(TILE_VIEWS_WORK) NUM_CORES=$(THREADS)
 
-$(TILE_BUILD)/views/routed/npu_tile.lef: $(TILE_BUILD)/final.odb $(TILE_SDC)
+$(TILE_BUILD)/views/routed/npu_tile.lef: $(TILE_BUILD)/final.odb $(TILE_VIEW_INPUTS)
 	mkdir -p $(TILE_VIEWS_RESULTS) $(@D)
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS_RESULTS)/
 	cp $(TILE_SDC) $(TILE_VIEWS_RESULTS)/6_final.sdc
-	$(TILE_VIEWS_ORFS) CORNERS=slow do-generate_abstract
-	$(TILE_VIEWS_ORFS) CORNERS=fast do-generate_abstract
-	$(TILE_VIEWS_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
+	$(TILE_VIEW_SLEWS_slow) $(TILE_VIEWS_ORFS) CORNERS=slow do-generate_abstract
+	$(TILE_VIEW_SLEWS_fast) $(TILE_VIEWS_ORFS) CORNERS=fast do-generate_abstract
+	$(TILE_VIEW_SLEWS_typ) $(TILE_VIEWS_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
 	cp $(foreach corner,slow typ fast,$(TILE_VIEWS_RESULTS)/npu_tile_$(corner).lib) $(@D)/
+	for corner in slow typ fast; do python3 flow/npu_tile/view_limits.py $(@D)/npu_tile_$$corner.lib; done
 	cp $(TILE_VIEWS_RESULTS)/npu_tile.lef $@
 
 # REPORTS, EARLY SIGN-OFF AND PICTURE

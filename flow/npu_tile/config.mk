@@ -37,10 +37,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 5000
 export SYNTH_KEEP_MODULES = $(foreach network,act wgt psm,npu_router$$npu_tile.u_router_$(network))
 
 # FLOORPLAN
-# The outline gives 53% utilization on the routed tile at three PEs, as derived in the run record
-# "Tile outline from the first placements". The core margin is a whole number of rows and sites.
-export DIE_AREA ?= 0 0 141.48 141.48
-export CORE_AREA ?= 1.08 1.08 140.4 140.4
+# The outline gives 53% utilization on the routed tile at three PEs: the routed tile of run
+# route-tile-pes3-141-b held 7,821 um2 of cells and 2,230 um2 of SRAMs, which fill 53% of a 137.70 um
+# square core. The core margin is a whole number of rows and sites.
+export DIE_AREA ?= 0 0 139.86 139.86
+export CORE_AREA ?= 1.08 1.08 138.78 138.78
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
