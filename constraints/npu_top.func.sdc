@@ -22,8 +22,18 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The session that writes the top's timing views leaves the clock ports undriven, since
+# write_timing_model would count the driver's delay into every arc of the view.
 set_load 10 [all_outputs]
+if {[info exists ::env(TOP_TIMING_VIEWS)]} {
+  set driven_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {pll_ref_clk scan_clk}} { lappend driven_inputs $port }
+  }
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven_inputs
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # STREAM PORTS
 # Against the forwarded core clock at its port.

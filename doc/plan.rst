@@ -402,14 +402,14 @@ scan paths.
 * ``clk`` is at the middle of the west edge, ``scan_in`` on the west edge and ``scan_out`` on the east edge.
 * Routing uses M1 to M6, and the power pins are on M6.
 
-**Top.** The tiles are placed in R0 in two rows of four, with 10.008 um channels (the first step of the 0.048 um
+**Top.** The tiles are placed in R0 in two rows of four, with 10.044 um channels (the first step of the 0.048 um
 track grid at or above 10 um, so the tiles' pins stay on track) and 5.04 um die margins. Row 0 is the southern row,
 so row 1 is north of it.
 
-* The array is 4 * 141.48 + 3 * 10.008 = 595.94 um wide and 2 * 141.48 + 10.008 = 292.97 um high. With the
-  margins the die is 303.12 um high, and a 2.3:1 rectangle makes it 697.2 um wide.
-* That leaves 96.24 um west of column 0: the 5 um margin, about 81 um for the top logic and a 10 um channel. Outside
-  the PLL keep-out the column offers about 81 * 293 - 55 * 55 = 20,700 um2. The top synthesized to 11,501 cells and
+* The array is 4 * 139.86 + 3 * 10.044 = 589.57 um wide and 2 * 139.86 + 10.044 = 289.76 um high. With the
+  margins the die is 299.88 um high, and a 2.3:1 rectangle makes it 689.724 um wide (206,834 um2).
+* That leaves 95.136 um west of column 0: the 5 um margin, about 80 um for the top logic and a 10 um channel. Outside
+  the PLL keep-out the column offers about 80 * 290 - 55 * 55 = 20,200 um2. The top synthesized to 11,501 cells and
   1,495 um2 (run synth-top-first, 0.13 um2 a cell), and placed it has 14,577 cells (run place-top-tile), so routing
   and the clock root have room.
 * The channels are 10 um, under the 12 um limit. They carry the links straight across between facing pins, the
@@ -428,14 +428,14 @@ so row 1 is north of it.
 =============================== ==========================================================
 object                          box (um)
 =============================== ==========================================================
-die                             (0, 0) to (697.2, 303.12)
+die                             (0, 0) to (689.724, 299.88)
 PLL keep-out                    (0, 0) to (60, 60)
 PLL body                        (10, 10) to (50, 50)
-top logic                       x 5.04 to 86.23, y 5.04 to 298.01, outside the keep-out
-``u_tile_r0c{col}``             x 96.24 + 151.488 col, y 5.04, 141.48 x 141.48
-``u_tile_r1c{col}``             x 96.24 + 151.488 col, y 156.528, 141.48 x 141.48
-vertical channels               x 86.232 + 151.488 col to 96.24 + 151.488 col
-horizontal channel              y 146.52 to 156.528
+top logic                       x 5.04 to 85.09, y 5.04 to 294.80, outside the keep-out
+``u_tile_r0c{col}``             x 95.136 + 149.904 col, y 5.04, 139.86 x 139.86
+``u_tile_r1c{col}``             x 95.136 + 149.904 col, y 154.944, 139.86 x 139.86
+vertical channels               x 85.092 + 149.904 col to 95.136 + 149.904 col
+horizontal channel              y 144.9 to 154.944
 =============================== ==========================================================
 
 Clocks

@@ -17,9 +17,31 @@ proc guard_design {sdc_files} {
   }
 
   sta::redirect_string_begin
-  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
   set text [string trim [sta::redirect_string_end]]
   if {$text ne ""} {
+    lappend problems "check_setup: [lindex [split $text "\n"] 0]"
+  }
+
+  # A port that carries a generated clock (a forwarded clock) is that clock's source, which the timer
+  # lists as an endpoint without a constraint and sign-off counts as constrained.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_ports -quiet [get_full_name $source]] ne ""} { lappend clock_ports [get_full_name $source] }
+    }
+  }
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set text [string trim [sta::redirect_string_end]]
+  set endpoints {}
+  foreach line [lrange [split $text "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name ne "" && $name ni $clock_ports} { lappend endpoints $name }
+  }
+  if {[llength $endpoints] > 0} {
+    lappend problems "check_setup: [llength $endpoints] unconstrained endpoints, first [lindex $endpoints 0]"
+  } elseif {$text ne "" && ![regexp {unconstrained endpoint} [lindex [split $text "\n"] 0]]} {
     lappend problems "check_setup: [lindex [split $text "\n"] 0]"
   }
 

@@ -13,8 +13,8 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_W
 
 # TILE ABSTRACT
 # Written from a copy of the tile's placed (or clock-tree) database, one corner per session, so that
-# the fast view does not get the slow corner's clock-to-output. The tile's own SDC is read with
-# TILE_TIMING_VIEWS set, which leaves out the clock port's driver that would enter every arc.
+# the fast view does not get the slow corner's clock-to-output. The tile's own SDC is read, and the views
+# finished, as for the routed tile's views.
 TILE_BASE ?= $(abspath $(BUILD)/npu_tile/orfs/results/asap7/npu_tile/base)
 TILE_STAGE ?= 3_place
 TILE_ABSTRACT_WORK = $(TOP_WORK)/tile_abstract
@@ -29,13 +29,14 @@ top-tile-abstract:
 	mkdir -p $(TILE_ABSTRACT_RESULTS)
 	cp $(TILE_BASE)/$(TILE_STAGE).odb $(TILE_ABSTRACT_RESULTS)/
 	cp constraints/npu_tile.func.sdc $(TILE_ABSTRACT_RESULTS)/$(TILE_STAGE).sdc
-	TILE_TIMING_VIEWS=1 $(TILE_ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
-	TILE_TIMING_VIEWS=1 $(TILE_ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
-	TILE_TIMING_VIEWS=1 $(TILE_ABSTRACT_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	$(TILE_VIEW_SLEWS_slow) $(TILE_ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
+	$(TILE_VIEW_SLEWS_fast) $(TILE_ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
+	$(TILE_VIEW_SLEWS_typ) $(TILE_ABSTRACT_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  do-generate_abstract
 	mkdir -p $(TILE_ABSTRACT_OUT)
 	cp $(TILE_ABSTRACT_RESULTS)/npu_tile.lef $(TILE_ABSTRACT_RESULTS)/npu_tile_slow.lib $(TILE_ABSTRACT_RESULTS)/npu_tile_fast.lib \
 	  $(TILE_ABSTRACT_RESULTS)/npu_tile_typ.lib $(TILE_ABSTRACT_OUT)/
+	for corner in slow typ fast; do python3 flow/npu_tile/view_limits.py $(TILE_ABSTRACT_OUT)/npu_tile_$$corner.lib; done
 
 # The top's synthesis and placement read the tile's timing views, so they are written first when the
 # tile's database is newer.
@@ -74,9 +75,9 @@ top-early: $(BUILD)/npu_top/synth.v
 # tile's views, since the top's registers are balanced to the tile's insertion that they state. Between
 # the clock tree and routing, a timing ECO in each mode and at each corner repairs what the flow's
 # functional repair does not see (cts_eco.tcl); after routing, a second one repairs setup and hold on the
-# extracted wires in the functional mode and routes the top again, globally in its last run and then in
-# detail by the flow's own step (route_eco.tcl). Each part runs at a fixed
-# thread count, so that it repeats exactly. A last ECO renames any net that shares a port's
+# extracted wires in the functional mode, routes the nets that it changed globally, and routes the top
+# again in detail along the kept global routes (route_eco.tcl). Each part runs at a fixed thread count,
+# so that it repeats exactly. A last ECO renames any net that shares a port's
 # name and connects held cells' supplies (final_eco.tcl), with no change of geometry. Placement runs again
 # from synthesis when the content of its inputs changes (the tile's clock tree views, the top's RTL and
 # constraints, its flow scripts and settings), and everything from the clock tree on when that of its own
@@ -94,8 +95,8 @@ TOP_FINAL_ORFS = $(TOP_FINAL_MAKE) NUM_CORES=$(TOP_FINAL_THREADS) TILE_ABSTRACT_
 # since the first routed top read 29.9 ps worse at sign-off than the flow's last estimate.
 TOP_ECO_SETUP_MARGIN := 30
 TOP_ECO_HOLD_MARGIN := 15
-# The timing ECO after routing (route_eco.tcl) works on extracted wires, with one corner loaded as
-# sign-off loads it, so it repairs to small margins: setup at SS, hold at SS and then at FF.
+# The timing ECO after routing (route_eco.tcl) works on extracted wires, so it repairs to small margins:
+# setup and hold at SS, then hold at FF with SS loaded beside it.
 TOP_ROUTE_ECO_SETUP_MARGIN := 5
 TOP_ROUTE_ECO_HOLD_MARGIN := 5
 # The top's placement reads the tile's views from its clock tree database; the clock tree, routing and
@@ -141,30 +142,32 @@ $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/s
 	$(TOP_FINAL_ORFS) clean_cts clean_route clean_finish
 	$(TOP_FINAL_ORFS) cts
 	cp $(TOP_FINAL_RESULTS)/4_cts.odb $(TOP_FINAL_RESULTS)/4_cts_eco_in.odb
-	set -e; previous=4_cts_eco_in; for step in shift:fast shift:slow func:fast func:slow; do \
-	  mode=$${step%:*}; corner=$${step#*:}; \
-	  $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/cts_eco.tcl) RUN_LOG_NAME_STEM=4_eco_$${mode}_$${corner} \
-	    CORNERS=$$corner ECO_MODE=$$mode ECO_IN=$$previous ECO_OUT=4_cts_eco_$${mode}_$${corner} \
+	set -e; previous=4_cts_eco_in; for step in shift:fast shift:slow func:both func:ports func:slow; do \
+	  mode=$${step%:*}; name=$${step#*:}; corners=$$name; ports=; \
+	  if [ $$name = both ]; then corners="slow fast"; fi; \
+	  if [ $$name = ports ]; then corners=fast; ports=ECO_PORTS_ONLY=1; fi; \
+	  $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/cts_eco.tcl) RUN_LOG_NAME_STEM=4_eco_$${mode}_$$name \
+	    CORNERS="$$corners" $$ports ECO_MODE=$$mode ECO_IN=$$previous ECO_OUT=4_cts_eco_$${mode}_$$name \
 	    ECO_SDC=$(abspath constraints)/npu_top.$$mode.sdc ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN); \
-	  grep -q "^cts_eco $$mode $$corner: done" $(TOP_WORK)/logs/asap7/npu_top/final/4_eco_$${mode}_$${corner}.log; \
-	  previous=4_cts_eco_$${mode}_$${corner}; \
+	  grep -q "^cts_eco $$mode $$corners: done" $(TOP_WORK)/logs/asap7/npu_top/final/4_eco_$${mode}_$$name.log; \
+	  previous=4_cts_eco_$${mode}_$$name; \
 	done
 	cp $(TOP_FINAL_RESULTS)/4_cts_eco_func_slow.odb $(TOP_FINAL_RESULTS)/4_cts.odb
 	$(TOP_FINAL_ORFS) route
 	cp $(TOP_FINAL_RESULTS)/5_route.odb $(TOP_FINAL_RESULTS)/5_route_eco_in.odb
-	set -e; previous=5_route_eco_in; for step in place:slow route:fast; do \
+	set -e; previous=5_route_eco_in; for step in place:slow "route:slow fast"; do \
 	  eco=$${step%:*}; corner=$${step#*:}; \
 	  $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/route_eco.tcl) RUN_LOG_NAME_STEM=5_eco_$$eco \
-	    CORNERS=$$corner ECO_STEP=$$eco ECO_IN=$$previous ECO_OUT=5_route_eco_$$eco \
+	    CORNERS="$$corner" ECO_STEP=$$eco ECO_IN=$$previous ECO_OUT=5_route_eco_$$eco \
 	    ECO_SDC=$(abspath constraints)/npu_top.func.sdc ECO_SETUP_MARGIN=$(TOP_ROUTE_ECO_SETUP_MARGIN) \
 	    ECO_HOLD_MARGIN=$(TOP_ROUTE_ECO_HOLD_MARGIN); \
 	  grep -q "^route_eco $$eco $$corner: done" $(TOP_WORK)/logs/asap7/npu_top/final/5_eco_$$eco.log; \
 	  previous=5_route_eco_$$eco; \
 	done
-	cp $(TOP_FINAL_RESULTS)/5_1_grt.odb $(TOP_FINAL_RESULTS)/5_1_grt_flow.odb
-	cp $(TOP_FINAL_RESULTS)/5_route_eco_route.odb $(TOP_FINAL_RESULTS)/5_1_grt.odb
-	$(TOP_FINAL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_FINAL_RESULTS)/5_2_route.odb $(TOP_FINAL_RESULTS)/5_2_route_flow.odb
+	cp $(TOP_FINAL_RESULTS)/5_route_eco_route.odb $(TOP_FINAL_RESULTS)/5_2_route.odb
+	$(TOP_FINAL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FINAL_ORFS) finish
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/final_eco.tcl) RUN_LOG_NAME_STEM=6_eco
 	grep -q "^final_eco: done" $(TOP_WORK)/logs/asap7/npu_top/final/6_eco.log
@@ -178,10 +181,10 @@ $(BUILD)/npu_top/final.odb: $(TOP_FINAL_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
 # The top's own abstract and timing views, for the SoC, written as the tile's are: one corner a session,
-# from the routed database with its extracted parasitics.
+# from the routed database with its extracted parasitics, and with the clock ports undriven.
 TOP_VIEWS_WORK := $(TOP_WORK)/views_work
 TOP_VIEWS_RESULTS := $(TOP_VIEWS_WORK)/results/asap7/npu_top/base
-TOP_VIEWS_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_VIEWS_WORK) \
+TOP_VIEWS_ORFS = TOP_TIMING_VIEWS=1 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_VIEWS_WORK) \
   NUM_CORES=$(TOP_THREADS) TILE_ABSTRACT_DIR=$(TOP_FINAL_VIEWS)
 
 .PHONY: top-views

@@ -42,10 +42,10 @@ export TOP_SDC_FILE = $(SDC_FILE)
 export ABC_AREA = 0
 
 # FLOORPLAN
-# A 2.3:1 die around two rows of four 141.48 um tiles with 10 um channels and 5 um margins, which
+# A 2.3:1 die around two rows of four 139.86 um tiles with 10 um channels and 5 um margins, which
 # leaves a west column of about 90 um; the core edge is a whole number of rows and sites.
-export DIE_AREA ?= 0 0 697.2 303.12
-export CORE_AREA ?= 4.86 4.86 692.34 298.2
+export DIE_AREA ?= 0 0 689.724 299.88
+export CORE_AREA ?= 4.86 4.86 684.828 294.84
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
@@ -71,6 +71,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW) $(PLL_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST) $(PLL_LIB_FAST)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
+# Slew and capacitance are repaired 20% inside their limits before routing, since routed wires run
+# longer than the placement's estimate: the fourth routed top had about 30 data pins at up to 0.377 ns
+# against the limit of 0.32 ns.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE

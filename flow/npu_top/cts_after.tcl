@@ -171,6 +171,87 @@ foreach {name net clock} $groups {
 }
 detailed_placement
 
+# PORT REGISTER BRANCHES
+# Nets of the core registers' tree, the delay chain at its root included, with their drivers' location.
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [output_of $inst]
+      if {[$output getNet] ne "NULL"} { lappend nets {*}[tree_nets [$output getNet]] }
+    }
+  }
+  return $nets
+}
+
+# Moves clock pins to the net of the core tree, within reach of them, on which the arrival at the
+# probe pins comes nearest the target at SS.
+proc balance_branch {name iterms probes target reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x / double($dbu) / [llength $iterms]}]
+    set y [expr {$y + $inst_y / double($dbu) / [llength $iterms]}]
+  }
+  set before [mean_arrival $probes clk_core slow]
+  set best_error [expr {abs($before - $target)}]
+  set best_net [[lindex $iterms 0] getNet]
+  set moved [lmap iterm $iterms { $iterm getInst }]
+  foreach net [tree_nets [$block findNet clk_core_regs]] {
+    if {[llength [$net getBTerms]] > 0 || [lsearch -exact $moved [[$net getFirstOutput] getInst]] >= 0} { continue }
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    if {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y) > $reach} { continue }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $probes clk_core slow] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_net $net
+    }
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $best_net
+  }
+  estimate_parasitics -placement
+  utl::report "cts_after: $name on [$best_net getName], [format %.1f $before] to [format %.1f [mean_arrival $probes clk_core slow]] ps at SS against [format %.1f $target] ps"
+}
+
+# The stream registers are the core registers that meet the stream ports. The SoC times those ports
+# against stream_clk, so its port buffer and the lock synchronizer, which meets the pll_cfg_en port,
+# are moved to the branch that clocks them with the stream registers' mean at SS. On the nearest leaf,
+# the lock synchronizer was clocked 79 ps after that mean (run route-top-fourth).
+set stream_registers {}
+foreach iterm [tree_sinks [$block findNet clk_core_regs]] {
+  if {[regexp {^u_(ingress_ifm|ingress_wgt|egress)\.} [[$iterm getInst] getName]]} {
+    lappend stream_registers $iterm
+  }
+}
+set stream_target [mean_arrival $stream_registers clk_core slow]
+set lock_sync_pins {}
+foreach name {u_clock_root.u_lock_sync.first_stage u_clock_root.u_lock_sync.sync_out} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match "${name}*" [$inst getName]]} {
+      lappend lock_sync_pins [$inst findITerm CLK]
+      incr found
+    }
+  }
+  if {$found != 1} { error "cts_after: expected one register $name, found $found" }
+}
+balance_branch "lock synchronizer" $lock_sync_pins $lock_sync_pins $stream_target 120.0
+set stream_buffer [[[[$block findBTerm stream_clk] getNet] getFirstOutput] getInst]
+balance_branch "stream_clk port buffer" [list [input_of $stream_buffer]] [list [output_of $stream_buffer]] \
+  $stream_target 120.0
+
 # CLOCK CELLS HELD
 # Repair cloned the array tap's buffer onto five far registers, whose clock then skipped the tap's delay
 # and arrived 140 ps early at FF (hold -71 ps at the tiles' rst_n pins). Cloning ignores held cells, so
@@ -183,12 +264,15 @@ set_dont_touch [get_cells -quiet {clkbuf_* clkdelay_* clkload* *.u_icg}]
 set ::env(SKIP_GATE_CLONING) 1
 
 # TIMING REPAIR
-# With both corners loaded, the forwarded register clock takes the slow latency at the fast corner too,
-# and hold at the AXI ports reads 250 to 360 ps short. Sign-off times each corner alone; here those
-# ports are left out of hold repair only.
+# With both corners loaded, the forwarded clocks take the slow latency at the fast corner too, and hold
+# at the AXI ports reads 250 to 360 ps short. Sign-off times each corner alone; here the ports of both
+# forwarded clocks are left out of hold repair only, and the timing ECO after the tree repairs them
+# with one corner loaded (cts_eco.tcl).
 repair_timing_helper -setup
 set_false_path -hold -to [get_ports -quiet {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq}]
 set_false_path -hold -from [get_ports -quiet {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set_false_path -hold -to [get_ports -quiet {ifm_in_ready wgt_in_ready ofm_out_data* ofm_out_valid}]
+set_false_path -hold -from [get_ports -quiet {ifm_in_data* ifm_in_valid wgt_in_data* wgt_in_valid ofm_out_ready}]
 repair_timing_helper -hold
 detailed_placement
 if {[undo_tap_clones] > 0} {

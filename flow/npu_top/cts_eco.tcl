@@ -1,6 +1,7 @@
 # The flow repairs in the functional mode with scan_en held, so it never sees the scan flops' SI checks in
 # that mode or their D checks in the shift mode, which sign-off judges. Each run loads one corner, since
-# with both loaded the registers' mean clock arrival, from which the port delays count, came out 38 ps late.
+# with both loaded the registers' mean clock arrival, from which the port delays count, came out 38 ps late;
+# only the functional hold repair loads both, and leaves the ports to a run of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set mode $::env(ECO_MODE)
@@ -13,6 +14,7 @@ puts $out "# empty: cts_eco.tcl reads the mode SDC after the estimate"
 close $out
 load_design $::env(ECO_IN).odb [file tail $empty_sdc]
 set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc estimate {} {
   set_wire_rc -clock -layer M5
@@ -117,6 +119,19 @@ if {$mode eq "shift"} {
   set_false_path -hold -from [all_registers]
   set_false_path -hold -from [get_cells -filter "ref_name == npu_tile" *]
 }
+
+# Ports of the forwarded clocks, whose hold only a session with one corner reads right.
+set forwarded_ports [get_ports {s_axi_* irq ifm_in_* wgt_in_* ofm_out_*}]
+set internal [concat [all_registers] [get_cells -filter "ref_name == npu_tile" *]]
+if {$mode eq "func" && [llength $::env(CORNERS)] == 2} {
+  # Hold is repaired with the slow corner loaded beside the fast one, so that no delay goes onto a net
+  # that a setup-critical path shares: on the fourth routed top, the fast corner alone put a 108 ps
+  # delay cell on u_sequencer.state[2], whose other loads then missed setup at SS by 29 ps.
+  set_false_path -hold -from $forwarded_ports
+  set_false_path -hold -to $forwarded_ports
+} elseif {$mode eq "func" && [info exists ::env(ECO_PORTS_ONLY)]} {
+  set_false_path -hold -from $internal -to $internal
+}
 report_slack before
 
 # REPAIR
@@ -125,8 +140,8 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-if {[llength $::env(CORNERS)] != 1} {
-  error "cts_eco: one corner a run, CORNERS is '$::env(CORNERS)'"
+if {[llength $::env(CORNERS)] != 1 && !($mode eq "func" && $::env(CORNERS) eq "slow fast")} {
+  error "cts_eco: one corner a run, or both for the functional hold repair; CORNERS is '$::env(CORNERS)'"
 }
 if {$mode eq "func" && $::env(CORNERS) eq "slow"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose

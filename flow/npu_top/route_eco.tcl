@@ -1,7 +1,9 @@
-# With both corners loaded, the AXI clocks' latency mixes the corners and their hold reads up to 390 ps short,
-# so each run loads one corner as sign-off does. The place step (slow) repairs setup, keeping the buffers that
-# hold repair put in, then hold, and only tears the wires that its changes leave wrong. The route step (fast)
-# repairs hold and routes every torn net.
+# The place step loads the slow corner alone, as sign-off does, and repairs setup, keeping the buffers
+# that hold repair put in, then hold. The route step loads both corners, so that its hold repair sees the
+# setup cost at SS, and leaves the ports of the forwarded clocks out, since with both corners loaded their
+# latency mixes the corners (hold at the AXI ports read up to 390 ps short). Each step tears only the wires
+# that its changes leave wrong; the route step then routes the top in detail along the global routes that
+# every other net keeps.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_FLOW_DIR)/grt_before.tcl
 
@@ -15,12 +17,15 @@ puts $out "# empty: route_eco.tcl reads the SDC after the extraction"
 close $out
 load_design $::env(ECO_IN).odb [file tail $empty_sdc]
 set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc estimate {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$::env(ECO_OUT).spef
-  read_spef -corner $::env(CORNERS) $::env(RESULTS_DIR)/$::env(ECO_OUT).spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_OUT).spef
+  }
 }
 
 proc report_slack {label} {
@@ -44,6 +49,11 @@ set_propagated_clock [all_clocks]
 # mode (its first run on the top failed hold at D in the shift mode and at SI in the functional mode), so
 # the enable is left free here.
 unset_case_analysis [get_ports scan_en]
+if {[llength $::env(CORNERS)] == 2} {
+  set forwarded_ports [get_ports {s_axi_* irq ifm_in_* wgt_in_* ofm_out_*}]
+  set_false_path -hold -from $forwarded_ports
+  set_false_path -hold -to $forwarded_ports
+}
 report_slack before
 
 # REPAIR
@@ -53,8 +63,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set step $::env(ECO_STEP)
-if {!($step eq "place" && $::env(CORNERS) eq "slow") && !($step eq "route" && $::env(CORNERS) eq "fast")} {
-  error "route_eco: step '$step' at '$::env(CORNERS)'; place runs at slow, route at fast"
+if {!($step eq "place" && $::env(CORNERS) eq "slow") && !($step eq "route" && $::env(CORNERS) eq "slow fast")} {
+  error "route_eco: step '$step' at '$::env(CORNERS)'; place runs at slow, route at slow and fast"
 }
 remove_fillers
 
@@ -126,10 +136,12 @@ if {$step eq "place"} {
   exit
 }
 
-# GLOBAL ROUTE
-# Detailed routing on the incremental guides stopped on thousands of pins that their guides do not reach,
-# on nets that no step had touched. Every signal wire is removed and the whole top is routed globally
-# again, as the flow's global route step does, and the flow's detailed route step follows.
+# DETAILED ROUTE
+# Every signal wire is removed and the router routes the top again in this session, along the global
+# routes that the untouched nets keep and the new ones of the torn nets. With the old wires left in place,
+# its first pass met 300,000 violations against 5,000 from bare guides. A route from a new global route of
+# the whole top moved every wire, and setup went from +5.4 ps estimated to -29.2 ps at sign-off (run
+# route-top-fourth).
 set removed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -142,13 +154,20 @@ foreach net [$block getNets] {
   }
 }
 utl::report "route_eco $mode $::env(CORNERS): wires of all $removed routed signal nets removed"
-set access_args ""
-append_env_var access_args dbProcessNode -db_process_node 1
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$access_args
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
-report_slack "after, global route"
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args -verbose 1
+if {![design_is_routed]} {
+  error "route_eco: nets left unrouted"
+}
+estimate
+report_slack "after, detailed route"
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 utl::report "route_eco $step $::env(CORNERS): done"
