@@ -172,7 +172,7 @@ foreach {name net clock} $groups {
 detailed_placement
 
 # PORT REGISTER BRANCHES
-# Nets of the core registers' tree, the delay chain at its root included, with their drivers' location.
+# Nets of a clock tree below a net, through its buffers.
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -202,7 +202,9 @@ proc balance_branch {name iterms probes target reach} {
   set best_error [expr {abs($before - $target)}]
   set best_net [[lindex $iterms 0] getNet]
   set moved [lmap iterm $iterms { $iterm getInst }]
-  foreach net [tree_nets [$block findNet clk_core_regs]] {
+  # The delay chain is inserted at the tap buffer's output, so the tap's own net ends up below it.
+  set tap_output [[output_of [$block findInst clkbuf_clk_core_regs]] getNet]
+  foreach net [tree_nets $tap_output] {
     if {[llength [$net getBTerms]] > 0 || [lsearch -exact $moved [[$net getFirstOutput] getInst]] >= 0} { continue }
     lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
     if {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y) > $reach} { continue }
@@ -225,22 +227,26 @@ proc balance_branch {name iterms probes target reach} {
   utl::report "cts_after: $name on [$best_net getName], [format %.1f $before] to [format %.1f [mean_arrival $probes clk_core slow]] ps at SS against [format %.1f $target] ps"
 }
 
-# The stream registers are the core registers that meet the stream ports. The SoC times those ports
-# against stream_clk, so its port buffer and the lock synchronizer, which meets the pll_cfg_en port,
-# are moved to the branch that clocks them with the stream registers' mean at SS. On the nearest leaf,
-# the lock synchronizer was clocked 79 ps after that mean (run route-top-fourth).
+# The stream registers, on the array tap, are those that meet the stream ports. The SoC times those
+# ports against stream_clk, the ungated clock, so its port buffer and the lock synchronizer, which meets
+# the pll_cfg_en port, are moved to the branch of the core registers' tree that clocks them with the
+# stream registers' mean at SS. On the nearest leaf, the lock synchronizer was clocked 79 ps after that
+# mean (run route-top-fourth).
 set stream_registers {}
-foreach iterm [tree_sinks [$block findNet clk_core_regs]] {
+foreach iterm [tree_sinks [$block findNet clk_array_regs]] {
   if {[regexp {^u_(ingress_ifm|ingress_wgt|egress)\.} [[$iterm getInst] getName]]} {
     lappend stream_registers $iterm
   }
+}
+if {[llength $stream_registers] == 0} {
+  error "cts_after: no stream registers on clk_array_regs"
 }
 set stream_target [mean_arrival $stream_registers clk_core slow]
 set lock_sync_pins {}
 foreach name {u_clock_root.u_lock_sync.first_stage u_clock_root.u_lock_sync.sync_out} {
   set found 0
   foreach inst [$block getInsts] {
-    if {[string match "${name}*" [$inst getName]]} {
+    if {[string match "${name}*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
       lappend lock_sync_pins [$inst findITerm CLK]
       incr found
     }
@@ -250,7 +256,7 @@ foreach name {u_clock_root.u_lock_sync.first_stage u_clock_root.u_lock_sync.sync
 balance_branch "lock synchronizer" $lock_sync_pins $lock_sync_pins $stream_target 120.0
 set stream_buffer [[[[$block findBTerm stream_clk] getNet] getFirstOutput] getInst]
 balance_branch "stream_clk port buffer" [list [input_of $stream_buffer]] [list [output_of $stream_buffer]] \
-  $stream_target 120.0
+  $stream_target 250.0
 
 # CLOCK CELLS HELD
 # Repair cloned the array tap's buffer onto five far registers, whose clock then skipped the tap's delay

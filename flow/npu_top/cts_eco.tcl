@@ -121,14 +121,18 @@ if {$mode eq "shift"} {
 }
 
 # Ports of the forwarded clocks, whose hold only a session with one corner reads right.
-set forwarded_ports [get_ports {s_axi_* irq ifm_in_* wgt_in_* ofm_out_*}]
+set forwarded_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready
+                                 s_axi_araddr* s_axi_arvalid s_axi_rready ifm_in_data* ifm_in_valid wgt_in_data*
+                                 wgt_in_valid ofm_out_ready}]
+set forwarded_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata*
+                                  s_axi_rresp* s_axi_rvalid irq ifm_in_ready wgt_in_ready ofm_out_data* ofm_out_valid}]
 set internal [concat [all_registers] [get_cells -filter "ref_name == npu_tile" *]]
 if {$mode eq "func" && [llength $::env(CORNERS)] == 2} {
   # Hold is repaired with the slow corner loaded beside the fast one, so that no delay goes onto a net
   # that a setup-critical path shares: on the fourth routed top, the fast corner alone put a 108 ps
   # delay cell on u_sequencer.state[2], whose other loads then missed setup at SS by 29 ps.
-  set_false_path -hold -from $forwarded_ports
-  set_false_path -hold -to $forwarded_ports
+  set_false_path -hold -from $forwarded_inputs
+  set_false_path -hold -to $forwarded_outputs
 } elseif {$mode eq "func" && [info exists ::env(ECO_PORTS_ONLY)]} {
   set_false_path -hold -from $internal -to $internal
 }

@@ -50,9 +50,11 @@ set_propagated_clock [all_clocks]
 # the enable is left free here.
 unset_case_analysis [get_ports scan_en]
 if {[llength $::env(CORNERS)] == 2} {
-  set forwarded_ports [get_ports {s_axi_* irq ifm_in_* wgt_in_* ofm_out_*}]
-  set_false_path -hold -from $forwarded_ports
-  set_false_path -hold -to $forwarded_ports
+  set_false_path -hold -from [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready
+                                        s_axi_araddr* s_axi_arvalid s_axi_rready ifm_in_data* ifm_in_valid wgt_in_data*
+                                        wgt_in_valid ofm_out_ready}]
+  set_false_path -hold -to [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata*
+                                      s_axi_rresp* s_axi_rvalid irq ifm_in_ready wgt_in_ready ofm_out_data* ofm_out_valid}]
 }
 report_slack before
 
