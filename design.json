@@ -45,8 +45,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=modes", "+test=sparse", "+test=buffered", "+test=unicast",
-                 "+test=stalls +seed=3", "+test=reset_core +seed=5", "+test=reset_axi +seed=7", "+test=axi",
-                 "+test=mode_change"]
+                 "+test=stalls +seed=3", "+test=reset_core +seed=5", "+test=reset_idle", "+test=pll_relock",
+                 "+test=reset_axi +seed=7", "+test=axi", "+test=mode_change"]
   },
   "spec": "doc/interface.rst",
   "model": "model/npu_model.py",

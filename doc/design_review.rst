@@ -11,7 +11,7 @@ the ports that their network's traffic uses (no router turns a flit north or sou
 in every router mode with the router modes sent to all eight tiles, each tile's ``rst_n`` comes from its own reset
 register and is registered again at the tile's pin, a tile has three PEs instead of four, and the register clock is
 a clock gate passing every second core pulse, with both clocks forwarded. The rows describe the design with these
-changes. V4 is open, and V5 and V8 are open in part, as their rows say.
+changes. Every row is closed by the run that it names.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +58,9 @@ changes. V4 is open, and V5 and V8 are open in part, as their rows say.
      - high
      - The ingress injects into both rows only when the mask names tiles in both rows. No router turns a flit
        north or south, so a copy in a row without its tiles is dropped.
-     - Murphi ``mesh_messages`` scenario 1, whose both-rows variant must fail. ``+test=unicast``. Two-tile
-       testbench (a unicast for row 1 that enters row 0 leaves no tile)
+     - Murphi ``mesh_messages`` scenario 1, whose both-rows variant passes since the built-port routers drop the
+       stray copy, and whose wrong-row variant must fail. ``+test=unicast``. Two-tile testbench (a unicast for
+       row 1 that enters row 0 leaves no tile)
    * - R6
      - The next fill flit waits in the act router's local output register, through which the full bank also
        feeds the PEs. The PEs starve and the bank is never freed.
@@ -170,13 +171,12 @@ changes. V4 is open, and V5 and V8 are open in part, as their rows say.
        register arrival, but the SoC's edge reaches the ``stream_clk`` pin d later (about 20 to 40 ps at SS), so
        the input budget is 427 - d ps, and no hold check covers the outputs at the SoC's edge.
      - medium
-     - None. The constraints bound ``stream_clk`` as an output within 455 ps of the registers' mean clock and
-       time the stream ports against ``clk_core``. The specification's port budgets time the stream ports
-       against the registers' mean clock arrival, and it lists no forwarded stream clock, so a generated clock
-       on port ``stream_clk`` would time them against the pin instead. The residual d stays, and the row stays
-       open.
-     - Sign-off at the top, run route-top-first: the port budgets pass the sdc check, and the stream inputs
-       miss setup by up to 19.9 ps (``ofm_out_ready``), a listed miss
+     - The constraints define ``clk_core_fwd``, the ungated core clock forwarded on port ``stream_clk``, and time
+       the stream ports' 455 ps input and 410 ps output delays against it at the pin, hold included. The clock
+       tree hangs the port's buffer on the branch of the core registers' tree whose arrival comes nearest the
+       stream registers' mean.
+     - Sign-off at the top, run route-top-fifth: the sdc check passes with the port budgets counted against the
+       pin, and setup and hold at the stream ports are judged in every corner
    * - V5
      - The plan's reset chain cleared the core logic at n + 3 against the interface's n + 4, so a write could
        complete at the edge of the clear. An idle reset (gate closed) entered reset one edge later than a
@@ -185,10 +185,17 @@ changes. V4 is open, and V5 and V8 are open in part, as their rows say.
      - The plan states the RTL's chain register by register: clear at n + 4 and release at m + 4, with AWREADY
        and WREADY closed by n + 3. With the gate closed the clear is at n + 5, unseen at the ports, and the
        release stays at m + 4. The interface requires ``rst_n`` low for at least two core periods, so the
-       register clock always sees the reset. The first reset register is still on the gated clock, so the
-       entry edge still depends on the gate.
-     - ``+test=reset_core`` (two resets in traffic), four-state reset simulation. An idle reset and a two-period
-       pulse: not yet run
+       register clock always sees the reset. The array gate stays open while either array reset register is low,
+       since with a pulse of two periods the synchronizer rose before the gate's hold window was loaded and the
+       gate closed again for edges n + 5 and n + 6 (the core logic then left reset at m + 6).
+     - ``+test=reset_core`` (two resets in traffic), four-state reset simulation. Bench run ``reset_idle``: four
+       idle resets of exactly two core periods with the gate closed, two with the register clock on the even edges
+       from n and two on the odd ones. It checks AWREADY and WREADY after every edge (low from the first register
+       clock edge from n + 2 until the first from m + 2), STATUS reads taken at n + 1, n + 2, n + 3 and n + 4
+       (CORE_RESET 0, 1, 1, 0, BUSY 0), a write taken at the edge that closes the channel (n + 2 or n + 3),
+       writes offered in the reset taken at the first register clock edge from m + 4, a START there whose layer
+       reads the expected CYCLES, and no stream port open. It failed on the frozen RTL (CYCLES 1044 against 1046)
+       and passes with the gate change (run mutants-top)
    * - V6
      - ``s_axi_aclk`` stops while ``pll_cfg_en`` is low, against the interface's "never stops", and a read
        completes only while the synchronized lock is 1, so STATUS.PLL_LOCK never reads 0.
@@ -196,8 +203,13 @@ changes. V4 is open, and V5 and V8 are open in part, as their rows say.
      - Both documents say that ``s_axi_aclk`` runs only while the synchronized lock is high, stopping while
        ``pll_cfg_en`` is low and before the first lock. PLL_LOCK stays as the synchronized lock, reads 1 in every
        completed read, and is kept for software that polls after configuring the PLL.
-     - Bench start-up (no stream clock before ``pll_cfg_en``, polls PLL_LOCK). Lowering ``pll_cfg_en`` after the
-       lock: not yet run
+     - Bench start-up (no stream clock before ``pll_cfg_en``, polls PLL_LOCK). Bench run ``pll_relock``: with
+       ``rst_n`` low, ``pll_cfg_en`` is low for five reference cycles after the lock. Neither forwarded clock has
+       an edge and no port opens until ``s_axi_aclk`` runs again. ``stream_clk`` runs within a core period of
+       ``pll_cfg_en`` rising, and ``s_axi_aclk`` starts 4 core cycles after the lock, 64 reference cycles later,
+       on every second core edge. A STATUS read offered while the PLL was off is taken at the first
+       ``s_axi_aclk`` edge and returns PLL_LOCK 1 and CORE_RESET 1, the registers keep their values, and a START
+       offered meanwhile is taken at the first register clock edge from m + 4 and runs a layer. It passes
    * - V7
      - The gated register clock is high for the PLL's high phase, not half the period, and the plan still
        called it a divide by 2. At a 45% PLL duty cycle it would be 409 ps against the 455 ps promised.
@@ -214,7 +226,10 @@ changes. V4 is open, and V5 and V8 are open in part, as their rows say.
      - medium
      - The models are brought to the built-port routers and the injection row choice, with a fault switch for a
        flit injected into a row that holds none of its tiles, which must give a lost-flit counterexample.
-     - Murphi ``mesh_messages`` and ``router_pipeline``, updated to the built-port routers
+     - Murphi ``mesh_messages`` and ``router_pipeline`` with the built-port routers, the three-input psm router
+       and the ingress row choice. All 16 runs of ``make model`` end as expected, the longest in 6 s. The
+       wrong-row fault (``fault_r5_wrong_row``) loses a row-0 multicast at ``u_tile_r1c0`` and stops on "no flit
+       dropped for want of a route"
    * - V9
      - The figures disagreed: 15,000 cells a tile in the level table against about 51,900 in the text, 32 weight
        lists against 24, and 0.24 um2 a cell against 0.156 um2 from the first synthesis.

@@ -79,6 +79,9 @@ module npu_reset_ctrl
     end
   end
 
-  assign array_request = sequencer_gate | ~core_reset_n | (gate_hold != 5'd0);
+  // The gate also stays open while either array reset register is low. After a reset pulse of two core
+  // periods with the gate closed, the synchronizer rose again before the window was loaded, and the gate closed
+  // for two edges with the array still in reset.
+  assign array_request = sequencer_gate | ~core_reset_n | ~array_delay | ~array_reset_n | (gate_hold != 5'd0);
 
 endmodule

@@ -18,10 +18,14 @@ no row links between the tiles (7699b83)         first global route of the top: 
 unread tile inputs left open (c7dd716)           4,610 tie cells for the north and south inputs could not stand at the
                                                  die's edge, and global routing overflowed along the margins (run
                                                  top-clock-tree-dev)
+array gate held open while either array reset    bench run ``reset_idle`` (review row V5): after an idle reset of two
+register is low (``npu_reset_ctrl``)             core periods the gate closed again for edges n + 5 and n + 6, and the
+                                                 core logic left reset at m + 6 against the interface's m + 4 (run
+                                                 mutants-top)
 ================================================ =====================================================================
 
-The top bench (10 runs) and the tile bench pass after each change, and the workload keeps 89.6% of the MAC slots
-busy.
+The top bench (10 runs, 12 since the reset and PLL runs of review rows V5 and V6) and the tile bench pass after each
+change, and the workload keeps 89.6% of the MAC slots busy.
 
 Outlines
 --------

@@ -322,6 +322,7 @@ module npu_tb;
   endtask
 
   realtime address_taken_ns = 0.0;
+  realtime read_taken_ns = 0.0;
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
                            input bit check = 1'b1);
@@ -365,6 +366,7 @@ module npu_tb;
     do begin
       @(posedge s_axi_aclk);
       taken = s_axi_arready;
+      if (taken) read_taken_ns = $realtime;
       #(DRIVE_DELAY);
     end while (!taken);
     s_axi_arvalid = 1'b0;
@@ -668,6 +670,271 @@ module npu_tb;
     run_layer(0, 1'b0);
   endtask
 
+  // IDLE CORE RESET
+  // Each reset is exactly two core periods long with the array gate closed, so edge m is n + 2. The register clock
+  // has its edges either on the even or on the odd edges from n, and every expected edge below follows from that.
+  localparam int RESET_EDGES = 12;
+  realtime reset_edge_ns = 0.0;
+  bit reset_on_axi_edge = 1'b0;
+
+  function automatic int edge_from_reset(input realtime at_ns);
+    return int'((at_ns - reset_edge_ns) / core_period_ns);
+  endfunction
+
+  function automatic int first_axi_edge(input int from);
+    return (((from % 2) == 0) == reset_on_axi_edge) ? from : from + 1;
+  endfunction
+
+  // A write offered after edge n + offered can pass up to the edge that closes the channel, then from the first
+  // register clock edge from m + 4.
+  function automatic int write_taken_edge(input int offered, input int closes, input int reopened);
+    int first = first_axi_edge(offered + 1);
+    if (first <= closes || first >= reopened) return first;
+    return reopened;
+  endfunction
+
+  // A STATUS read is offered after edge n + read_after and a write after edge n + write_after, and a second write
+  // follows the first one's response. With the first write offered inside the reset, AWREADY and WREADY are
+  // checked after every edge until it is taken.
+  task automatic idle_reset(input bit n_on_axi_edge, input int read_after, input int write_after,
+                            input logic [11:0] first_address, input logic [31:0] first_data,
+                            input bit second_write, input logic [11:0] second_address, input logic [31:0] second_data);
+    int m = 2;
+    int closes;
+    int opens;
+    int reopened;
+    int expected;
+    int read_edge;
+    int write_edge;
+    logic [31:0] status;
+    bit address_open [-1:RESET_EDGES];
+    bit data_open [-1:RESET_EDGES];
+    bit stream_active [-1:RESET_EDGES];
+    string phase = "odd";
+
+    @(posedge s_axi_aclk);
+    if (n_on_axi_edge) @(posedge stream_clk);
+    reset_on_axi_edge = n_on_axi_edge;
+    if (n_on_axi_edge) phase = "even";
+    reset_edge_ns = $realtime + core_period_ns;
+    closes = first_axi_edge(2);
+    opens = first_axi_edge(m + 2);
+    reopened = first_axi_edge(m + 4);
+
+    fork
+      begin
+        #(core_period_ns * 0.3);
+        rst_n = 1'b0;
+        #(core_period_ns * 2.0);
+        rst_n = 1'b1;
+      end
+
+      // port levels after each edge from n - 1
+      for (int k = -1; k <= RESET_EDGES; k++) begin
+        if (k >= 0) @(posedge stream_clk);
+        #(2 * DRIVE_DELAY);
+        address_open[k] = s_axi_awready;
+        data_open[k] = s_axi_wready;
+        stream_active[k] = ifm_in_ready || wgt_in_ready || ofm_out_valid;
+      end
+
+      begin
+        if (read_after >= 0) repeat (read_after + 1) @(posedge stream_clk);
+        #(DRIVE_DELAY);
+        axi_read(REG_STATUS, status);
+        read_edge = edge_from_reset(read_taken_ns);
+        expected = first_axi_edge(read_after + 1);
+        if (read_edge != expected) fail($sformatf("STATUS read taken at edge n + %0d, expected n + %0d", read_edge,
+                                                  expected));
+        // the read returns the value from before its edge
+        if (status[3] != (read_edge - 1 >= 1 && read_edge - 1 < m + 1)) begin
+          fail($sformatf("STATUS.CORE_RESET reads %0d at edge n + %0d", status[3], read_edge));
+        end
+        if (status[0]) fail("STATUS.BUSY reads 1 in an idle reset");
+      end
+
+      begin
+        if (write_after >= 0) repeat (write_after + 1) @(posedge stream_clk);
+        #(DRIVE_DELAY);
+        axi_write(first_address, first_data);
+        write_edge = edge_from_reset(address_taken_ns);
+        expected = write_taken_edge(write_after, closes, reopened);
+        if (write_edge != expected) begin
+          fail($sformatf("write offered after edge n + %0d taken at edge n + %0d, expected n + %0d", write_after,
+                         write_edge, expected));
+        end
+        if (second_write) begin
+          expected = write_taken_edge(edge_from_reset($realtime), closes, reopened);
+          axi_write(second_address, second_data);
+          write_edge = edge_from_reset(address_taken_ns);
+          if (write_edge != expected) fail($sformatf("second write taken at edge n + %0d, expected n + %0d", write_edge,
+                                                     expected));
+        end
+      end
+    join
+
+    $display("idle reset at %0.1f ns, register clock on the %0s edges from n: writes closed after n + %0d to n + %0d",
+             reset_edge_ns, phase, closes, opens - 1);
+    if (write_after >= closes) begin
+      for (int k = -1; k < reopened; k++) begin
+        if (address_open[k] != (k < closes || k >= opens) || data_open[k] != address_open[k]) begin
+          fail($sformatf("AWREADY %b and WREADY %b after edge n + %0d", address_open[k], data_open[k], k));
+        end
+      end
+    end
+    for (int k = -1; k <= RESET_EDGES; k++) begin
+      if (stream_active[k]) fail($sformatf("stream port open after edge n + %0d of an idle reset", k));
+    end
+  endtask
+
+  // Four idle resets, two in each phase of the register clock, then a START written in the first cycle after the
+  // last one runs the layer. Between resets the array gate has closed again.
+  task automatic test_reset_idle();
+    logic [31:0] tile_mask;
+    logic [31:0] cycles;
+    realtime start_ns;
+    tile_mask = register_writes[reg_base[1] - 1][31:0];
+    open_streams(0, 0);
+    program_layer(0);
+    idle_reset(1'b0, 1, 3, REG_CTRL, CTRL_IRQ_EN, 1'b0, '0, '0);
+    repeat (40) @(posedge stream_clk);
+    expect_read(REG_CTRL, CTRL_IRQ_EN);
+    idle_reset(1'b1, 0, 0, REG_CTRL, 32'h0, 1'b1, REG_TILE_MASK, 32'h0);
+    repeat (40) @(posedge stream_clk);
+    expect_read(REG_CTRL, 32'h0);
+    idle_reset(1'b0, -1, 1, REG_CTRL, CTRL_IRQ_EN, 1'b1, REG_TILE_MASK, tile_mask);
+    repeat (40) @(posedge stream_clk);
+    expect_read(REG_CTRL, CTRL_IRQ_EN);
+    expect_read(REG_TILE_MASK, tile_mask);
+    expect_read(REG_STATUS, STATUS_PLL_LOCK, 32'hF);
+    idle_reset(1'b1, 2, 2, REG_CTRL, CTRL_START | CTRL_IRQ_EN, 1'b0, '0, '0);
+    start_ns = address_taken_ns;
+    wait_done(0, 1'b1);
+    axi_read(REG_CYCLES, cycles);
+    if (cycles != core_edges(start_ns, done_set_ns)) begin
+      fail($sformatf("CYCLES %0d after a START in the first cycle after the reset, expected %0d", cycles,
+                     core_edges(start_ns, done_set_ns)));
+    end
+  endtask
+
+  // PLL OFF AND RELOCK
+  // The SoC lowers pll_cfg_en only with rst_n low. While it is low both forwarded clocks stop and the ports stay
+  // closed. Once it rises, stream_clk runs at once and s_axi_aclk a few core cycles after the lock, 64 reference
+  // cycles later. A read and a START offered while the PLL is off wait for the clock, and the START for the reset.
+  task automatic test_pll_relock();
+    logic [31:0] tile_mask;
+    logic [31:0] status;
+    logic [31:0] cycles;
+    realtime off_ns;
+    realtime on_ns = 0.0;
+    realtime lock_ns = 0.0;
+    realtime first_stream_ns = 0.0;
+    realtime first_axi_ns = 0.0;
+    realtime last_axi_ns;
+    realtime read_at_ns;
+    realtime start_ns;
+    int port_faults = 0;
+    int lag;
+    int write_edge;
+    tile_mask = register_writes[reg_base[1] - 1][31:0];
+    open_streams(0, 0);
+    program_layer(0);
+    @(posedge stream_clk);
+    #(core_period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (8) @(posedge s_axi_aclk);
+    expect_read(REG_STATUS, STATUS_CORE_RESET | STATUS_PLL_LOCK, 32'hF);
+
+    @(posedge pll_ref_clk);
+    #(period_ns * 0.37);
+    off_ns = $realtime;
+    pll_cfg_en = 1'b0;
+
+    fork
+      begin
+        @(posedge stream_clk);
+        first_stream_ns = $realtime;
+      end
+      begin
+        @(posedge s_axi_aclk);
+        first_axi_ns = $realtime;
+      end
+      while (first_axi_ns == 0.0) begin
+        #(0.25);
+        if (ifm_in_ready || wgt_in_ready || ofm_out_valid || s_axi_awready || s_axi_wready || s_axi_bvalid ||
+            s_axi_rvalid || irq) begin
+          port_faults++;
+        end
+      end
+      begin
+        #(period_ns * 2.0);
+        axi_read(REG_STATUS, status);
+        read_at_ns = read_taken_ns;
+      end
+      begin
+        #(period_ns * 2.0);
+        axi_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
+      end
+      begin
+        repeat (5) @(posedge pll_ref_clk);
+        #(period_ns * 0.37);
+        on_ns = $realtime;
+        pll_cfg_en = 1'b1;
+        repeat (64) @(posedge pll_ref_clk);
+        lock_ns = $realtime;
+        wait (first_axi_ns > 0.0);
+        lag = int'((first_axi_ns - lock_ns) / core_period_ns);
+        $display("PLL off at %0.1f ns, on at %0.1f ns, first stream_clk edge at %0.1f ns, lock at %0.1f ns", off_ns,
+                 on_ns, first_stream_ns, lock_ns);
+        $display("first s_axi_aclk edge %0d core cycles after the lock", lag);
+        if (first_stream_ns < on_ns || first_stream_ns > on_ns + core_period_ns) begin
+          fail("stream_clk stopped while pll_cfg_en was low or did not run at once when it rose");
+        end
+        // a few core cycles, taken here as at most eight
+        if (first_axi_ns < lock_ns || lag > 8) fail("s_axi_aclk not started a few core cycles after the lock");
+        if (port_faults != 0) fail("a port opened while the PLL was off or locking");
+
+        // The register clock rises again with every second core edge, and the core clock has its period.
+        last_axi_ns = $realtime;
+        for (int k = 1; k <= 32; k++) begin
+          @(posedge stream_clk);
+          #0.001;
+          if (s_axi_aclk !== 1'((k + 1) % 2)) begin
+            fail($sformatf("s_axi_aclk is %b after core edge %0d of the relock", s_axi_aclk, k));
+          end
+        end
+        if ($realtime - last_axi_ns < 31.9 * period_ns / real'(pll_cfg_mult) ||
+            $realtime - last_axi_ns > 32.1 * period_ns / real'(pll_cfg_mult)) begin
+          fail("core period after the relock differs from the reference over MULT");
+        end
+
+        // The registers kept their values, and the core stays in reset until rst_n rises.
+        expect_read(REG_TILE_MASK, tile_mask);
+        expect_read(REG_STATUS, STATUS_CORE_RESET | STATUS_PLL_LOCK, 32'hF);
+        @(posedge s_axi_aclk);
+        #(core_period_ns * 0.3);
+        rst_n = 1'b1;
+        reset_edge_ns = $realtime + core_period_ns * 0.7;
+        reset_on_axi_edge = 1'b0;
+      end
+    join
+
+    if (read_at_ns != first_axi_ns) fail("read offered while the PLL was off not taken at the first s_axi_aclk edge");
+    if (status !== (STATUS_CORE_RESET | STATUS_PLL_LOCK)) begin
+      fail($sformatf("STATUS reads %h in the first read after the relock", status));
+    end
+
+    // edge m is the first that samples rst_n high, and the START waits for the first register clock edge from m + 4
+    write_edge = edge_from_reset(address_taken_ns);
+    if (write_edge != first_axi_edge(4)) fail($sformatf("START taken at edge m + %0d after the relock", write_edge));
+    start_ns = address_taken_ns;
+    wait_done(0, 1'b1);
+    axi_read(REG_CYCLES, cycles);
+    if (cycles != core_edges(start_ns, done_set_ns)) begin
+      fail($sformatf("CYCLES %0d, expected %0d", cycles, core_edges(start_ns, done_set_ns)));
+    end
+  endtask
+
   // Register reset in mid-traffic and during a read; the running layer goes on with its configuration.
   task automatic test_reset_axi();
     bit taken;
@@ -928,7 +1195,7 @@ module npu_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     case (test_name)
-      "reset_core", "reset_axi", "axi": case_name = "small";
+      "reset_core", "reset_idle", "pll_relock", "reset_axi", "axi": case_name = "small";
       default: case_name = test_name;
     endcase
     load_case(case_name);
@@ -940,6 +1207,8 @@ module npu_tb;
       "buffered": test_layers(20, 30);
       "stalls": test_stalls();
       "reset_core": test_reset_core();
+      "reset_idle": test_reset_idle();
+      "pll_relock": test_pll_relock();
       "reset_axi": test_reset_axi();
       "axi": test_axi();
       default: fail({"unknown test ", test_name});
