@@ -93,9 +93,12 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINISHING
-# Final report and database, then the GDS with the fake SRAMs left empty.
-$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+# Final report and database, then threshold swaps for the last setup and slew misses (final_eco.tcl), then
+# the GDS with the fake SRAMs left empty.
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb flow/npu_tile/final_eco.tcl
 	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/npu_tile/final_eco.tcl) RUN_LOG_NAME_STEM=6_eco CORNERS='slow fast'
+	grep -q "^final_eco: done" $(TILE_LOGS)/6_eco.log
 
 # The SRAMs have no layout, so the merge leaves them as empty cells (GDS_ALLOW_EMPTY).
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb

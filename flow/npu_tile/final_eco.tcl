@@ -1,0 +1,105 @@
+# The routed tile's last setup and slew misses are mended by threshold swaps alone. A swap keeps the cell's
+# footprint and pins, so no cell moves and no wire changes, and only the netlist, the DEF and the GDS are
+# written again. On the first routed 139.86 um tile, sign-off found two psm outputs 2.4 ps short at SS and one
+# 89-pin net in the wgt router 5.8 ps over the slew limit at FF.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set block [ord::get_db_block]
+
+proc report_misses {label} {
+  utl::report "final_eco $label: worst slack, setup then hold, and slew"
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
+  }
+  report_check_types -max_slew -violators -digits 4
+}
+
+# Threshold of each cell as it stands, so that a change of anything else stops the stage.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+report_misses before
+
+# SETUP
+# Each logic cell on the data path of a setup path within the margin at SS takes the SLVT cell of its
+# footprint. The margin covers the flow's extraction, which read +1.4 ps where sign-off read -2.4 ps.
+set margin 8.0
+sta::redirect_string_begin
+report_checks -path_delay max -scenes slow -slack_max $margin -group_path_count 200 -endpoint_path_count 1
+set text [sta::redirect_string_end]
+set on_path {}
+set in_data 0
+foreach line [split $text "\n"] {
+  if {[regexp {data arrival time} $line]} { set in_data 0 }
+  if {![regexp {\s(\S+)/(\w+) \((\w+)\)$} $line -> inst_name pin_name master]} { continue }
+  if {$pin_name in {Q QN}} { set in_data 1; continue }
+  if {$in_data && [regexp {_ASAP7_75t_(L|R)$} $master] && [lsearch -exact $on_path $inst_name] < 0} {
+    lappend on_path $inst_name
+  }
+}
+foreach inst_name $on_path {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "final_eco: no cell $inst_name" }
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster
+  set replacement [[ord::get_db] findMaster $faster]
+  if {$replacement eq "NULL"} { error "final_eco: no $faster" }
+  $inst swapMaster $replacement
+}
+utl::report "final_eco: [llength $on_path] cells on setup paths within $margin ps swapped"
+
+# SLEW
+# The driver of each net over the limit takes the SLVT cell of its footprint.
+set swapped 0
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 4
+set text [sta::redirect_string_end]
+set drivers {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} { continue }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} { error "final_eco: no pin $pin_name" }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [lsearch -exact $drivers $driver] < 0} { lappend drivers $driver }
+}
+foreach driver $drivers {
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} { continue }
+  set replacement [[ord::get_db] findMaster $faster]
+  if {$replacement eq "NULL"} { error "final_eco: no $faster" }
+  $inst swapMaster $replacement
+  incr swapped
+  utl::report "final_eco: [$inst getName] $master to $faster"
+}
+utl::report "final_eco: $swapped slew drivers swapped"
+
+# Nothing but masters of one footprint may have changed.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} { error "final_eco: new cell $name" }
+  lassign [dict get $before $name] master x y orient
+  if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} { error "final_eco: $name moved" }
+  if {$master ne [[$inst getMaster] getName]} {
+    if {[[$inst getMaster] getWidth] != [[[ord::get_db] findMaster $master] getWidth]} {
+      error "final_eco: $name changed its footprint"
+    }
+    incr changed
+  }
+}
+report_misses after
+utl::report "final_eco: $changed cells swapped"
+
+orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+utl::report "final_eco: done"
