@@ -76,7 +76,8 @@ top-early: $(BUILD)/npu_top/synth.v
 # the clock tree and routing, a timing ECO in each mode and at each corner repairs what the flow's
 # functional repair does not see (cts_eco.tcl); after routing, a second one repairs setup and hold on the
 # extracted wires in the functional mode, routes the nets that it changed globally, and routes the top
-# again in detail along the kept global routes (route_eco.tcl). Each part runs at a fixed thread count,
+# again in detail along the kept global routes (route_eco.tcl); its last step moves the stream_clk port
+# buffer to meet the stream registers' extracted clock and routes the top again. Each part runs at a fixed thread count,
 # so that it repeats exactly. A last ECO renames any net that shares a port's
 # name and connects held cells' supplies (final_eco.tcl), with no change of geometry. Placement runs again
 # from synthesis when the content of its inputs changes (the tile's clock tree views, the top's RTL and
@@ -156,7 +157,7 @@ $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/s
 	cp $(TOP_FINAL_RESULTS)/4_cts_eco_func_slow.odb $(TOP_FINAL_RESULTS)/4_cts.odb
 	$(TOP_FINAL_ORFS) route
 	cp $(TOP_FINAL_RESULTS)/5_route.odb $(TOP_FINAL_RESULTS)/5_route_eco_in.odb
-	set -e; previous=5_route_eco_in; for step in place:slow "route:slow fast"; do \
+	set -e; previous=5_route_eco_in; for step in place:slow "route:slow fast" clock:slow; do \
 	  eco=$${step%:*}; corner=$${step#*:}; \
 	  $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/route_eco.tcl) RUN_LOG_NAME_STEM=5_eco_$$eco \
 	    CORNERS="$$corner" ECO_STEP=$$eco ECO_IN=$$previous ECO_OUT=5_route_eco_$$eco \
@@ -166,7 +167,7 @@ $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/s
 	  previous=5_route_eco_$$eco; \
 	done
 	cp $(TOP_FINAL_RESULTS)/5_2_route.odb $(TOP_FINAL_RESULTS)/5_2_route_flow.odb
-	cp $(TOP_FINAL_RESULTS)/5_route_eco_route.odb $(TOP_FINAL_RESULTS)/5_2_route.odb
+	cp $(TOP_FINAL_RESULTS)/5_route_eco_clock.odb $(TOP_FINAL_RESULTS)/5_2_route.odb
 	$(TOP_FINAL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FINAL_ORFS) finish
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/final_eco.tcl) RUN_LOG_NAME_STEM=6_eco

@@ -65,8 +65,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set step $::env(ECO_STEP)
-if {!($step eq "place" && $::env(CORNERS) eq "slow") && !($step eq "route" && $::env(CORNERS) eq "slow fast")} {
-  error "route_eco: step '$step' at '$::env(CORNERS)'; place runs at slow, route at slow and fast"
+if {!($step in {place clock} && $::env(CORNERS) eq "slow") && !($step eq "route" && $::env(CORNERS) eq "slow fast")} {
+  error "route_eco: step '$step' at '$::env(CORNERS)'; place and clock run at slow, route at slow and fast"
 }
 remove_fillers
 
@@ -79,7 +79,71 @@ if {$step eq "place"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -skip_buffering \
     -verbose
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+if {$step in {place route}} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+}
+
+# STREAM CLOCK PORT
+# The clock tree step hangs the stream_clk port buffer on the core tap's delay chain where its arrival
+# meets the stream registers' mean, on estimated wires. Routed and extracted, the registers came 157 ps
+# earlier than the estimate and the port did not, so the stream inputs missed setup by up to 72 ps at SS
+# (run route-top-fifth). The clock step moves the buffer again, against the registers' extracted mean.
+if {$step eq "clock"} {
+  proc clock_mean {pins} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $times clk_core slow]} { continue }
+      set sum [expr {$sum + [dict get $times clk_core slow]}]
+      incr count
+    }
+    if {$count == 0} { error "route_eco: no clock arrival at [llength $pins] pins" }
+    return [expr {$sum / $count * 1e12}]
+  }
+  set stream_pins {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_(ingress_ifm|ingress_wgt|egress)\.} [$inst getName]]} { continue }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} { continue }
+    lappend stream_pins [sta::find_pin [$clock_pin getName]]
+  }
+  set target [clock_mean $stream_pins]
+  set buffer [[[[$block findBTerm stream_clk] getNet] getFirstOutput] getInst]
+  set input [$buffer findITerm A]
+  set probe [list [sta::find_pin [[$buffer findITerm Y] getName]]]
+  set before [clock_mean $probe]
+  set tap_output [[[$block findInst clkbuf_clk_core_regs] findITerm Y] getNet]
+  set nets [list $tap_output]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst eq $buffer || ![string match BUF* [[$inst getMaster] getName]]} { continue }
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} { lappend nets [$output getNet] }
+    }
+  }
+  # Candidates are judged on estimated wires, which the clock tree step's estimate of this branch matched
+  # to 9 ps after routing.
+  set_wire_rc -clock -layer M5
+  set best_net [$input getNet]
+  set best_error ""
+  foreach net $nets {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([clock_mean $probe] - $target)}]
+    if {$best_error eq "" || $error < $best_error} {
+      set best_error $error
+      set best_net $net
+    }
+  }
+  $input disconnect
+  $input connect $best_net
+  estimate_parasitics -placement
+  utl::report "route_eco clock: stream_clk port buffer on [$best_net getName], [format %.1f $before] ps extracted to [format %.1f [clock_mean $probe]] ps estimated, against the stream registers' [format %.1f $target] ps at SS"
+}
 
 # New and resized cells are placed; every other placed cell is locked meanwhile.
 set locked {}
