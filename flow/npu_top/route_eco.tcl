@@ -113,7 +113,7 @@ if {$step eq "clock"} {
   set buffer [[[[$block findBTerm stream_clk] getNet] getFirstOutput] getInst]
   set input [$buffer findITerm A]
   set probe [list [sta::find_pin [[$buffer findITerm Y] getName]]]
-  set before [clock_mean $probe]
+  set extracted [clock_mean $probe]
   set tap_output [[[$block findInst clkbuf_clk_core_regs] findITerm Y] getNet]
   set nets [list $tap_output]
   for {set i 0} {$i < [llength $nets]} {incr i} {
@@ -124,25 +124,29 @@ if {$step eq "clock"} {
       if {[$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} { lappend nets [$output getNet] }
     }
   }
-  # Candidates are judged on estimated wires, which the clock tree step's estimate of this branch matched
-  # to 9 ps after routing.
+  # Each candidate is judged by the change that estimated wires give against the buffer's present net,
+  # added to its extracted arrival.
   set_wire_rc -clock -layer M5
-  set best_net [$input getNet]
-  set best_error ""
+  set current_net [$input getNet]
+  estimate_parasitics -placement
+  set estimated [clock_mean $probe]
+  set best_net $current_net
+  set best_error [expr {abs($extracted - $target)}]
+  set best_arrival $extracted
   foreach net $nets {
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
-    set error [expr {abs([clock_mean $probe] - $target)}]
-    if {$best_error eq "" || $error < $best_error} {
-      set best_error $error
+    set arrival [expr {$extracted + [clock_mean $probe] - $estimated}]
+    if {abs($arrival - $target) < $best_error} {
+      set best_error [expr {abs($arrival - $target)}]
       set best_net $net
+      set best_arrival $arrival
     }
   }
   $input disconnect
   $input connect $best_net
-  estimate_parasitics -placement
-  utl::report "route_eco clock: stream_clk port buffer on [$best_net getName], [format %.1f $before] ps extracted to [format %.1f [clock_mean $probe]] ps estimated, against the stream registers' [format %.1f $target] ps at SS"
+  utl::report "route_eco clock: stream_clk port buffer on [$best_net getName], [format %.1f $extracted] ps to [format %.1f $best_arrival] ps expected, against the stream registers' [format %.1f $target] ps at SS"
 }
 
 # New and resized cells are placed; every other placed cell is locked meanwhile.
