@@ -1,7 +1,8 @@
 # The routed tile's last setup and slew misses are mended by threshold swaps alone. A swap keeps the cell's
 # footprint and pins, so no cell moves and no wire changes, and only the netlist, the DEF and the GDS are
 # written again. On the first routed 139.86 um tile, sign-off found two psm outputs 2.4 ps short at SS and one
-# 89-pin net in the wgt router 5.8 ps over the slew limit at FF.
+# 89-pin net in the wgt router 5.8 ps over the slew limit at FF, which an SLVT driver brought to 3.2 ps over and
+# 38 RVT loads under the limit.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -71,14 +72,30 @@ foreach line [split $text "\n"] {
 foreach driver $drivers {
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} { continue }
-  set replacement [[ord::get_db] findMaster $faster]
-  if {$replacement eq "NULL"} { error "final_eco: no $faster" }
-  $inst swapMaster $replacement
-  incr swapped
-  utl::report "final_eco: [$inst getName] $master to $faster"
+  if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+    set replacement [[ord::get_db] findMaster $faster]
+    if {$replacement eq "NULL"} { error "final_eco: no $faster" }
+    $inst swapMaster $replacement
+    incr swapped
+    utl::report "final_eco: [$inst getName] $master to $faster"
+    continue
+  }
+  # A driver that is SLVT already: the net's SLVT loads take the RVT cell of their footprint, whose inputs
+  # load it less, where the setup slack through them stays above the margin.
+  set loads 0
+  foreach iterm [[$driver getNet] getITerms] {
+    set load [$iterm getInst]
+    set load_master [[$load getMaster] getName]
+    if {![$iterm isInputSignal] || ![regsub {_ASAP7_75t_SL$} $load_master {_ASAP7_75t_R} slower]} { continue }
+    set output [get_pins -quiet -of_objects [get_cells [$load getName]] -filter "direction == output"]
+    if {$output eq "" || [get_property [lindex $output 0] slack_max] < 3 * $margin} { continue }
+    $load swapMaster [[ord::get_db] findMaster $slower]
+    incr loads
+  }
+  incr swapped $loads
+  utl::report "final_eco: $loads RVT loads on [[$driver getNet] getName]"
 }
-utl::report "final_eco: $swapped slew drivers swapped"
+utl::report "final_eco: $swapped slew drivers and loads swapped"
 
 # Nothing but masters of one footprint may have changed.
 set changed 0
