@@ -137,11 +137,13 @@ $(TOP_FINAL_RESULTS)/3_place.odb: $(TOP_WORK)/stamps/place.sha
 	$(TOP_EARLY_ORFS) floorplan
 	$(TOP_EARLY_ORFS) place
 
-# The two abstracts must agree, since the placement of one is routed against the other.
+# The two abstracts must agree, since the placement of one is routed against the other. Each stage runs
+# by its do- target, since the flow's own targets rebuild from synthesis whenever the tile's views are
+# newer than the top's synthesis, as they are once the tile is routed.
 $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/stamps/final.sha
 	cmp $(TOP_EARLY_VIEWS)/npu_tile.lef $(TOP_FINAL_VIEWS)/npu_tile.lef
 	$(TOP_FINAL_ORFS) clean_cts clean_route clean_finish
-	$(TOP_FINAL_ORFS) cts
+	$(TOP_FINAL_ORFS) do-cts
 	cp $(TOP_FINAL_RESULTS)/4_cts.odb $(TOP_FINAL_RESULTS)/4_cts_eco_in.odb
 	set -e; previous=4_cts_eco_in; for step in shift:fast shift:slow func:both func:ports func:slow; do \
 	  mode=$${step%:*}; name=$${step#*:}; corners=$$name; ports=; \
@@ -155,7 +157,7 @@ $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/s
 	  previous=4_cts_eco_$${mode}_$$name; \
 	done
 	cp $(TOP_FINAL_RESULTS)/4_cts_eco_func_slow.odb $(TOP_FINAL_RESULTS)/4_cts.odb
-	$(TOP_FINAL_ORFS) route
+	$(TOP_FINAL_ORFS) do-route
 	cp $(TOP_FINAL_RESULTS)/5_route.odb $(TOP_FINAL_RESULTS)/5_route_eco_in.odb
 	set -e; previous=5_route_eco_in; for step in place:slow "route:slow fast" clock:slow; do \
 	  eco=$${step%:*}; corner=$${step#*:}; \
@@ -169,7 +171,7 @@ $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/s
 	cp $(TOP_FINAL_RESULTS)/5_2_route.odb $(TOP_FINAL_RESULTS)/5_2_route_flow.odb
 	cp $(TOP_FINAL_RESULTS)/5_route_eco_clock.odb $(TOP_FINAL_RESULTS)/5_2_route.odb
 	$(TOP_FINAL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(TOP_FINAL_ORFS) finish
+	$(TOP_FINAL_ORFS) do-finish do-gds
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/final_eco.tcl) RUN_LOG_NAME_STEM=6_eco
 	grep -q "^final_eco: done" $(TOP_WORK)/logs/asap7/npu_top/final/6_eco.log
 
