@@ -59,7 +59,8 @@ foreach obstruction [$block getObstructions] {
 # SCAN CHAINS
 # Each chain is followed from its scan_in port through SI and QN to the net that feeds a scan_out port. Hold
 # repair and port buffering put buffers on the scan paths, and repeaters carry a chain back from the far tile
-# column, so each step is followed through up to 16 buffers.
+# column, so each step is followed through up to 64 buffers: without the HB delay cells, the shift-mode hold
+# repair of the fifth top strung more than 16 BUFx2 cells between some flops.
 proc buffered_nets {net depth} {
   set nets [list $net]
   if {$depth == 0} {
@@ -122,11 +123,11 @@ foreach bterm [$block getBTerms] {
   while {1} {
     set next ""
     set through ""
-    set found [scan_successor $net 16]
+    set found [scan_successor $net 64]
     if {[llength $found] > 0} {
       set next [lindex $found 0]
     } else {
-      set through [block_successor $net 16]
+      set through [block_successor $net 64]
     }
     if {$through ne "" && $next eq ""} {
       # a hardened block carries the chain on to its own scan output
@@ -151,7 +152,7 @@ foreach bterm [$block getBTerms] {
     set net [[$next findITerm QN] getNet]
   }
   set end_port "-"
-  set reached [buffered_nets $net 16]
+  set reached [buffered_nets $net 64]
   dict for {out_port out_net} $scan_out_nets {
     if {$out_net in $reached} {
       set end_port $out_port

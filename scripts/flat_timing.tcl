@@ -233,6 +233,15 @@ set report [open $out/unconstrained.rpt w]
 puts $report $unconstrained
 close $report
 set open_ends [lmap line [regexp -all -inline -line {^  \S+$} $unconstrained] {string trim $line}]
+# A port that carries a generated clock (a forwarded clock) is that clock's source, which the timer lists as an
+# endpoint without a constraint and sign-off counts as constrained.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_ports -quiet [get_full_name $source]] ne ""} { lappend clock_ports [get_full_name $source] }
+  }
+}
+set open_ends [lmap name $open_ends { expr {$name in $clock_ports ? [continue] : $name} }]
 if {[llength $open_ends]} {
   set in_tiles 0
   foreach name $open_ends {

@@ -237,7 +237,9 @@ detailed_route {*}$route_args -verbose 1
 if {![design_is_routed]} {
   error "route_eco: nets left unrouted"
 }
+# The database is written before the extraction, which drops the router's minimum-area patches: the fifth
+# top, written after it, showed 17,000 Min_Area and Corner_Spacing markers on M2 to M6 at sign-off.
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 estimate
 report_slack "after, detailed route"
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 utl::report "route_eco $step $::env(CORNERS): done"
