@@ -378,18 +378,19 @@ Floorplan
 first tile synthesis). The three-PE tile synthesized to 58,420 cells and 9,027 um2 with its seven macros (run
 synth-tile-pes3-speed). The macros take 2,230 um2 (3 x 14.63 x 6.0, 2 x 16.72 x 42.0 and 2 x 8.36 x 33.6).
 Utilization is counted as cells (taps, clock tree and repair buffers included, fill and decap not) plus macros
-over the core area, and the target is 53% on the routed tile. The outline is 141.48 um square, a whole number of
-rows and sites, with a 139.32 um core (19,410 um2).
+over the core area, and the target is 53% on the routed tile. The first routed tile (run route-tile-pes3-141-b)
+held 7,821 um2 of cells at 141.48 um, so the outline is 139.86 um square, a whole number of rows and sites, with a
+137.70 um core (18,961 um2) that these cells and macros fill to 53%.
 
 ============================================ ========== ============ =====================
 stage                                        cells      utilization  run
 ============================================ ========== ============ =====================
-placed, scan flops stitched into 4 chains    55,729     49.0%        place-tile-pes3-141
-after the clock tree and hold repair         59,663     51.0%        cts-tile-pes3-141
-routed (estimate)                                       53%
+placed, scan flops stitched into 4 chains    58,433     50.4%        route-tile-pes3-140
+after the clock tree and hold repair         59,337     51.8%        route-tile-pes3-140
+routed                                       62,100     52.9%        route-tile-pes3-140
 ============================================ ========== ============ =====================
 
-The clock tree added 477 buffers and hold repair 2,990 buffers, most of them at the SRAM data inputs and on the
+The clock tree added 484 buffers and hold repair 2,454 buffers, most of them at the SRAM data inputs and on the
 scan paths.
 
 * The routers sit at the centre and the mesh pins at the middle of each edge, act in the middle with wgt and psm
@@ -490,10 +491,10 @@ completes only once the clock runs.
 
 **Clock tree.** The root (mux, both ICGs and their enable registers) stands just outside the keep-out, level with
 the PLL's clock pin at about (62, 14). From there a trunk runs north through the west column to the horizontal
-channel and east along it to the centre of an H-tree at x = 318.5. The H-tree branches at x = 167.0 and x = 470.0
-to four leaves in the channels west of each tile column (x = 91.2, 242.7, 394.2 and 545.7, all at y = 151.5). Each
-leaf splits north and south by 75.7 um to the west-edge clock pins of the two tiles of its column. All eight tile
-pins see the same wire, about 308 um from the H-tree centre. The H-tree buffers are placed by script in the channels, at the branch points and at equal steps.
+channel and east along it to the centre of an H-tree at x = 315.0. The H-tree branches at x = 165.1 and x = 464.9
+to four leaves in the channels west of each tile column (x = 90.1, 240.0, 389.9 and 539.8, all at y = 149.9). Each
+leaf splits north and south by about 75 um to the west-edge clock pins of the two tiles of its column. All eight tile
+pins see the same wire, about 300 um from the H-tree centre. The H-tree buffers are placed by script in the channels, at the branch points and at equal steps.
 
 The top's own registers are balanced to the tile pin latency plus the tile's internal insertion, read from the
 tile's timing view. That matters most for the link registers toward column 0, whose skew against the tiles' port

@@ -30,15 +30,18 @@ change, and the workload keeps 89.6% of the MAC slots busy.
 Outlines
 --------
 
-The outlines follow from the routed tile's utilization and the die's aspect ratio:
+The outlines follow from the routed tile's utilization and the die's aspect ratio. The tile was first routed at
+141.48 um, where it held 51.8% (run route-tile-pes3-141-b, cells 7,821 um2, macros 2,230 um2, core 19,410 um2), and
+the outline was then set to the 53% that those areas give:
 
 ================ ====================================== ======================================================
 level            outline                                measured
 ================ ====================================== ======================================================
-``npu_tile``     141.48 x 141.48 um, core 139.32 um     51.8% routed (cells 7,821 um2, macros 2,230 um2, core
-                 square with a 1.08 um margin           19,410 um2), target 53%; run route-tile-pes3-141-b
-``npu_top``      697.2 x 303.12 um                      aspect 2.300:1, channels 10.008 um, tiles in two rows
-                                                        of four, west column 96.24 um for the top's logic
+``npu_tile``     139.86 x 139.86 um (19,561 um2), core  52.9% routed (cells 7,804 um2, macros 2,230 um2, core
+                 137.70 um square with a 1.08 um margin 18,961 um2), target 53%; run route-tile-pes3-140
+``npu_top``      689.724 x 299.88 um (206,834 um2)      aspect 2.300:1, channels 10.044 um, tiles in two rows
+                                                        of four, west column 95.136 um for the top's logic;
+                                                        run route-top-fifth
 ================ ====================================== ======================================================
 
 Coverage and mutants at freeze
