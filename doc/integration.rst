@@ -6,8 +6,8 @@ connects its stream fabric and the test controller to the west edge, its AXI4-Li
 to the south edge, and its supplies to bumps above the block. These notes list what the SoC must provide and what it
 receives. The ports, registers and protocols are specified in the interface notes (CAPERS-NPU ports and registers).
 
-The measured figures below come from run route-top-fourth, the last complete build of both levels. A new build is in
-progress, and its figures will replace these.
+The measured figures below come from runs route-tile-pes3-140 and route-top-fifth, the last complete build of both
+levels.
 
 Clocks
 ------
@@ -114,8 +114,8 @@ net         nominal   SS       feed
 =========== ========= ======== ==========================================================================
 
 * Each bump is modelled as feed points on the M9 straps of its net under a 16 um pad, four points 4 um apart on each
-  strap. The sign-off configuration of run route-top-fourth holds 80 ``VDD`` bumps (640 points), 83 ``VSS`` bumps (636
-  points) and 2 ``VDDPLL`` bumps (8 points). The bump lists follow the die and are written again for each outline.
+  strap. The sign-off configuration of run route-top-fifth holds 584 ``VDD`` points, 616 ``VSS`` points and 8
+  ``VDDPLL`` points (2 bumps). The bump lists follow the die and are written again for each outline.
 * The top's grid has M8 and M9 straps 2.0 um wide on an 8 um pitch for each ``VDD`` and ``VSS`` pair, over the whole
   die. M7 straps tie them to the tiles' M6 power pins. The tiles have their own grid from M1 to M6.
 * The PLL body (40 x 40 um at (10, 10)) sits inside a 10 um keep-out, (0, 0) to (60, 60). No cell stands in it and no
@@ -131,22 +131,24 @@ the SRAMs at the specification's figures for IR.
 =============================================== ======================== ============ ===============================
 figure                                          measured                 limit        run
 =============================================== ======================== ============ ===============================
-static IR, tile ``VDD`` / ``VSS``               0.675% / 0.670%          1.0%         route-top-fourth,
-                                                (4.25 / 4.22 mV)                      ``make ir-report-tile``
-static IR, top ``VDD`` / ``VSS``                1.429% / 1.809%          2.0%         route-top-fourth,
-                                                (9.00 / 11.39 mV)                     ``make ir-report-top``
-static IR, ``VDDPLL``                           0.475% (2.99 mV)         2%           route-top-fourth,
+static IR, tile ``VDD`` / ``VSS``               0.672% / 0.662%          1.0%         route-tile-pes3-140,
+                                                (4.23 / 4.17 mV)                      ``make ir-report-tile``
+static IR, top ``VDD`` / ``VSS``                0.510% / 1.477%          2.0%         route-top-fifth,
+                                                (3.21 / 9.31 mV)                      ``make ir-report-top``
+static IR, ``VDDPLL``                           0.475% (2.99 mV)         2%           route-top-fifth,
                                                                                       ``make ir-report-top``
-power at sign-off, one tile                     50.95 mW                              route-top-fourth
-power at sign-off, whole block (tiles at        416.85 mW                             route-top-fourth
-50.95 mW each, PLL at 3 mW)
-standard cells under the workload, one tile     22.19 mW (SRAMs 33.61)                route-top-fourth,
+power at sign-off, one tile                     51.02 mW                              route-tile-pes3-140
+power at sign-off, the top's own cells and      9.42 mW                               route-top-fifth
+the PLL at 3 mW
+all of the block under the workload             418.17 mW                             route-top-fifth,
+(eight tiles)                                                                         ``make idle-power-top``
+standard cells under the workload, one tile     22.26 mW (SRAMs 33.61)                route-top-fifth,
                                                                                       ``make idle-power-tile``
-standard cells under the workload, whole die    184.39 mW                             route-top-fourth,
+standard cells under the workload, whole die    185.16 mW                             route-top-fifth,
                                                                                       ``make idle-power-top``
-idle standard cells, one tile                   1.033 mW, 4.66% of load  15%          route-top-fourth,
+idle standard cells, one tile                   1.036 mW, 4.65% of load  15%          route-top-fifth,
                                                                                       ``make idle-power-tile``
-idle standard cells, whole die                  9.560 mW, 5.18% of load  15%          route-top-fourth,
+idle standard cells, whole die                  9.779 mW, 5.28% of load  15%          route-top-fifth,
                                                                                       ``make idle-power-top``
 =============================================== ======================== ============ ===============================
 
@@ -168,7 +170,7 @@ chains      path                                         flops each
 9           the top's own flops                          1,135
 =========== ============================================ ============
 
-The lengths are those that ``make scan-shift-top`` traced and shifted in run route-top-fourth. A row chain passes
+The lengths are those that ``make scan-shift-top`` traced and shifted in run route-top-fifth. A row chain passes
 1,842 flops in each of its four tiles. A full load takes 7,368 shifts, about 74 us at 100 MHz.
 Every scan flop drives the next from its inverted output, so a chain of odd length (chain 9) inverts the data it
 passes. Synchronizer flops are on no chain. In functional mode ``test_mode`` and ``scan_en`` are held low, and the
@@ -178,46 +180,50 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels and the PLL in ``build/handoff``, after building whatever is out
-of date. The GDS, netlist and SPEF are copies of the flow's final results.
+of date. The netlist and the SPEF of each corner are those of each level's sign-off run, which must come first.
 
 ============================ ============================================ ======================== ==================
 view                         files                                        contents                 made by
 ============================ ============================================ ======================== ==================
-GDS, top                     ``npu_top/final.gds``                        the eight tiles merged,  ``make top-final``
+GDS, top                     ``npu_top/npu_top.gds``                      the eight tiles merged,  ``make top-final``
                                                                           the PLL and the SRAMs
                                                                           as empty cells
-GDS, tile                    ``npu_tile/final.gds``                       the SRAMs as empty cells ``make tile-final``
+GDS, tile                    ``npu_tile/npu_tile.gds``                    the SRAMs as empty cells ``make tile-final``
 abstract LEF                 ``npu_top/npu_top.lef``,                     pins, power pins and     ``make top-views``,
                              ``npu_tile/npu_tile.lef``                    obstructions             ``make tile-views``
 Liberty, SS, TT and FF       ``npu_top/npu_top_{slow,typ,fast}.lib``,     one corner loaded per    ``make top-views``,
                              ``npu_tile/npu_tile_{slow,typ,fast}.lib``    session, routed          ``make tile-views``
                                                                           database with its SPEF
-netlist                      ``npu_top/final.v``, ``npu_tile/final.v``                             ``make top-final``,
-                                                                                                   ``make tile-final``
-SPEF                         ``npu_top/final.spef``,                      one extraction per       ``make top-final``,
-                             ``npu_tile/npu_tile.spef``                   level                    ``make tile-final``
+netlist                      ``npu_top/npu_top.v``,                       the netlist that         ``signoff run``
+                             ``npu_tile/npu_tile.v``                      sign-off read
+SPEF, SS, TT and FF          ``npu_top/npu_top_{SS,TT,FF}.spef``,         as sign-off extracted    ``signoff run``
+                             ``npu_tile/npu_tile_{SS,TT,FF}.spef``        them (one set of RC
+                                                                          rules in the kit)
 SDC, func and shift          ``npu_top/npu_top.{func,shift}.sdc``,        copies of the            ``make handoff``
                              ``npu_tile/npu_tile.{func,shift}.sdc``       constraints
 PLL LEF                      ``npu_pll/npu_pll.lef``                      40 x 40 um body, pins,   the PLL views'
                                                                           M1 to M6 obstructed      generator
 PLL Liberty, SS, TT and FF   ``npu_pll/npu_pll_{ss,tt,ff}.lib``           pins and the LOCK arc    the PLL views'
                                                                                                    generator
-PLL model                    ``tb/models/npu_pll.sv`` (not copied)        behavioural, lock after  written by hand
+PLL model and generator      ``npu_pll/npu_pll.sv``,                      behavioural, lock after  written by hand
+                             ``npu_pll/npu_pll_views.py``
                                                                           64 reference cycles
 ============================ ============================================ ======================== ==================
 
 The PLL's views are written from its data sheet by their generator (``views/npu_pll_views.py``, run by hand) and kept
 in ``views/``, and ``make handoff`` copies them. We ran the generator again, and its output matched the kept files
-byte for byte. The tile's Liberty is written from its SDC with ``TILE_TIMING_VIEWS`` set, which leaves the clock port
-undriven, since ``write_timing_model`` would count a driver into every arc. The top's Liberty is written from its
-functional SDC as it stands, which drives every input with BUFx4_ASAP7_75t_L, the clock inputs included.
+byte for byte. Both levels' Liberty is written from an SDC with the clock ports undriven (``TILE_TIMING_VIEWS`` and
+``TOP_TIMING_VIEWS``), since ``write_timing_model`` would count a driver into every arc. The tile's views carry
+the slews that the top gives at its pins, its own 5% OCV in the check arcs and a 50 ps slew limit on the link
+inputs (``flow/npu_tile/view_limits.py``).
 
 ``make check-views`` loads the top's views in a fresh OpenROAD session for each corner: the kit's technology and cell
 LEFs, the top's abstract and Liberty and the PLL's LEF and Liberty. It links them under a wrapper made from the
 RTL's port list and fails on a missing or unreadable file, a reader's error, a port count that differs from the RTL,
 a wrapper port without its pin, or a Liberty without arcs. ``make check-views-selftest`` shows it failing on nine
 broken copies of the views and on an RTL port line that the wrapper's writer can't parse. On the views of run
-route-top-fourth it gave the same lines at SS, TT and FF, here at SS:
+route-top-fourth it gave the same lines at SS, TT and FF, here at SS (the top's views of route-top-fifth were not
+written):
 
 .. code-block:: text
 
@@ -232,28 +238,26 @@ route-top-fourth it gave the same lines at SS, TT and FF, here at SS:
 Known limits and open items
 ---------------------------
 
-* The block is not signed off. The tile gave ``SIGNOFF PASS npu_tile`` with 28 checks passed, and the top gave
-  ``SIGNOFF FAIL npu_top`` with 24 passed (run route-top-fourth). The three misses of the top stand in the pending
-  list with their figures:
+* The block is not signed off. The tile gave ``SIGNOFF PASS npu_tile`` with 28 checks passed (run
+  route-tile-pes3-140), and the top gave ``SIGNOFF FAIL npu_top`` with 24 passed (run route-top-fifth). The top's
+  misses stand in the pending list with their figures:
 
-  * setup -29.2 ps at SS on 52 endpoints, from the sequencer into the weight ingress,
-  * clock and data slew over 0.32 ns on 47 pins, worst 1.366 ns at the scan enable of a tile reset register,
-  * port skew of 79.4 ps at SS (47.8 ps at TT), where the lock synchronizer is clocked 79 ps after the port
-    registers' mean.
+  * hold -22.1 ps at FF on 69 stream input paths, and -45.5 ps at the ``stream_clk`` port in the shift mode,
+  * setup -7.2 ps at SS on 3 endpoints, from the sequencer into the egress,
+  * slew at 103 tile inputs over the tile views' 50 ps limit, 100 of them tied low at the east edge of column 3,
+    and at three scan return repeaters (0.343 ns against 0.32 ns),
+  * 97.6 ps of port skew at the core reset synchronizer and 67.6 ps of clock slew at TT at the lock synchronizer,
+  * the top's mutants, 25 of 30 caught against 26.
 
-* Flat timing across both levels misses too. In functional mode at SS setup is -36 ps on 143 endpoints, and at FF
-  hold is -3 ps on 2 paths from the top into a tile, in both modes (run route-top-fourth, ``make flat-timing``).
+* Flat timing across both levels passes across the tile boundary and misses on the top's own paths as sign-off
+  reads them (run route-top-fifth, ``make flat-timing``).
 * The top's Liberty has no arc on the stream ports, the AXI ports or ``irq``. Its four arcs at each corner are the
   clock tree paths of ``pll_ref_clk`` and two arcs from ``s_axi_aclk`` to itself, which OpenSTA reads with warning
   STA-1212 (timing group from output port). The core and register clocks start inside the block, so the SoC must
   time these ports from the SDC budgets above and not from the Liberty.
-* The hand-off has one SPEF per level, from one extraction, and not one per corner.
 * The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival at the
   registers, so they read only where that is installed. The functional SDC creates ``clk_scan`` only when
   ``SIGNOFF_MODE`` is set.
-* The build and views of run route-top-fourth timed the stream ports against ``clk_core`` at the registers' mean
-  arrival, with a bounded delay on the ``stream_clk`` pin. The constraint on ``clk_core_fwd`` described above came
-  after it, and no routed build has been timed with it yet.
 * The high time of ``s_axi_aclk`` at the pin is not measured.
 * The SRAMs are the flow platform's fake macros (``fakeram``), with abstract views and typical-only Liberty that the
   constraints derate by 10%. Every figure that passes through an SRAM is therefore an estimate, and their cells are

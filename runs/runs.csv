@@ -19,3 +19,5 @@ route-top-first,npu_top,signoff,-19.9,-747,-147.1,0,238,2052,15443,f42c0a0
 route-top-second,npu_top,cts,-213.5,,-43.3,,,,,cea8bee
 route-top-third,npu_top,route,-54.6,,-24.1,0,0,,,af8de57
 route-top-fourth,npu_top,signoff,-29.2,-317,1.2,0,0,2164,16524,c923177
+route-tile-pes3-140,npu_tile,signoff,5.2,0.0,3.1,0,0,7736,59764,0c85a25
+route-top-fifth,npu_top,signoff,-7.2,-17,-45.5,0,0,2383,18403,eeb3f2f

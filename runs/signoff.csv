@@ -5,34 +5,34 @@ npu_tile,bench_idle_start_ns,10532.7
 npu_tile,bench_load_end_ns,10474.6
 npu_tile,bench_load_start_ns,940.9
 npu_tile,bench_mac_util_pct,89.6
-npu_tile,cell_area_um2,7752.51
-npu_tile,core_area_um2,19410.1
-npu_tile,die_area_um2,20016.6
+npu_tile,cell_area_um2,7735.75
+npu_tile,core_area_um2,18961.3
+npu_tile,die_area_um2,19560.8
 npu_tile,excepted_endpoints,0
 npu_tile,exceptions,4
-npu_tile,hold_slack_ns,0.003482
+npu_tile,hold_slack_ns,0.003052
 npu_tile,period_ns,0.909
-npu_tile,power_mw,50.9487
-npu_tile,setup_slack_ns,0.000424
+npu_tile,power_mw,51.0157
+npu_tile,setup_slack_ns,0.005209
 npu_tile,synth_cells,58882
 npu_tile,timed_endpoints,30968
-npu_tile,wire_length_um,349773
+npu_tile,wire_length_um,348653
 npu_top,bench_cycles,10280
 npu_top,bench_idle_end_ns,11441.8
 npu_top,bench_idle_start_ns,10532.7
 npu_top,bench_load_end_ns,10474.6
 npu_top,bench_load_start_ns,940.9
 npu_top,bench_mac_util_pct,89.6
-npu_top,cell_area_um2,2163.56
-npu_top,core_area_um2,201581
-npu_top,die_area_um2,211335
+npu_top,cell_area_um2,2383.2
+npu_top,core_area_um2,197177
+npu_top,die_area_um2,206834
 npu_top,excepted_endpoints,100
 npu_top,exceptions,18
-npu_top,hold_slack_ns,0.001167
+npu_top,hold_slack_ns,-0.04554
 npu_top,max_delays_ns,15.909
 npu_top,period_ns,10
-npu_top,power_mw,416.849
-npu_top,setup_slack_ns,-0.029154
-npu_top,synth_cells,12188
-npu_top,timed_endpoints,14057
-npu_top,wire_length_um,180140
+npu_top,power_mw,9.4193
+npu_top,setup_slack_ns,-0.007245
+npu_top,synth_cells,12207
+npu_top,timed_endpoints,14056
+npu_top,wire_length_um,180928
