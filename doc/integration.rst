@@ -222,17 +222,16 @@ LEFs, the top's abstract and Liberty and the PLL's LEF and Liberty. It links the
 RTL's port list and fails on a missing or unreadable file, a reader's error, a port count that differs from the RTL,
 a wrapper port without its pin, or a Liberty without arcs. ``make check-views-selftest`` shows it failing on nine
 broken copies of the views and on an RTL port line that the wrapper's writer can't parse. On the views of run
-route-top-fourth it gave the same lines at SS, TT and FF, here at SS (the top's views of route-top-fifth were not
-written):
+route-top-fifth it gave the same lines at SS, TT and FF, here at SS:
 
 .. code-block:: text
 
    rtl ports: 340 (219 in, 121 out)
    PASS liberty ports: 219 in, 121 out
-   PASS lef pins: 219 in, 121 out, supplies VDD VDDPLL VSS, 697.200 x 303.120 um
+   PASS lef pins: 219 in, 121 out, supplies VDD VDDPLL VSS, 689.724 x 299.880 um
    PASS connections: every wrapper port reaches its pin of npu_top
-   PASS arcs: 4 (Reg Clk to Q 2, max clock tree path 1, min clock tree path 1)
-   NOTE arcs: 2 of 340 ports have one (pll_ref_clk s_axi_aclk)
+   PASS arcs: 6 (Reg Clk to Q 4, max clock tree path 1, min clock tree path 1)
+   NOTE arcs: 3 of 340 ports have one (pll_ref_clk s_axi_aclk stream_clk)
    VIEWS PASS npu_top SS
 
 Known limits and open items
@@ -251,10 +250,10 @@ Known limits and open items
 
 * Flat timing across both levels passes across the tile boundary and misses on the top's own paths as sign-off
   reads them (run route-top-fifth, ``make flat-timing``).
-* The top's Liberty has no arc on the stream ports, the AXI ports or ``irq``. Its four arcs at each corner are the
-  clock tree paths of ``pll_ref_clk`` and two arcs from ``s_axi_aclk`` to itself, which OpenSTA reads with warning
-  STA-1212 (timing group from output port). The core and register clocks start inside the block, so the SoC must
-  time these ports from the SDC budgets above and not from the Liberty.
+* The top's Liberty has no arc on the stream ports, the AXI ports or ``irq``. Its six arcs at each corner are the
+  clock tree paths of ``pll_ref_clk`` and arcs from ``s_axi_aclk`` and ``stream_clk`` to themselves, which OpenSTA
+  reads with warning STA-1212 (timing group from output port). The core and register clocks start inside the
+  block, so the SoC must time these ports from the SDC budgets above and not from the Liberty.
 * The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival at the
   registers, so they read only where that is installed. The functional SDC creates ``clk_scan`` only when
   ``SIGNOFF_MODE`` is set.
