@@ -73,6 +73,9 @@ Sign-off
    PASS  mutants      2 of 2 items passed
    SIGNOFF PASS npu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+With the release bars, ``signoff run signoff/npu_tile.toml --release -j 4`` on the same database gave ``SIGNOFF
+PASS npu_tile: 29 passed``, its figures equal to the record.
+
 The deck also ran with ``--seed 2`` on 40 other windows of the routed tile, before the second ECO run, and passed
 (``signoff run signoff/npu_tile.toml --only drc --seed 2``). Its report stood at first under ``build/signoff``,
 where the top's levels check found it and read PARTIAL, so such runs now go to a folder of their own.

@@ -6,42 +6,47 @@ routers and a buffer slice) sit in two rows of four beside the top partition (`n
 clock root, the AXI4-Lite registers, the layer sequencer and the stream ports. Weights are stored without their
 zeros, so a PE spends its cycles only on nonzero weights.
 
-![Top placement: the PLL in the south-west corner, the top's logic in the west column and the eight tiles](runs/img/place-top-tile.png)
+![Routed top (run route-top-fifth): the PLL in its keep-out at the south-west corner, the top's logic and wires in the west column, the eight tiles as blocks, and the clock and link wires in the channels](runs/img/route-top-fifth.png)
 
-**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The tile is signed off: a clean rebuild
-repeated run route-tile-pes3-141-b exactly, and its whole run gave `SIGNOFF PASS npu_tile` with 28 checks passed
-(runs/route-top-fourth.rst). The top has been routed to GDS and run whole through `signoff` twice. The latest
-build (run route-top-fourth, with timing ECOs after the clock tree and after routing) gave `SIGNOFF FAIL npu_top`
-with 24 checks passed. Four of its failures were pending rows whose misses are gone (hold, IR drop, DRC, port
-buffers). Three misses remain and stand in `signoff/pending` with their figures: setup -29.2 ps at SS on 52
-endpoints, clock slew over 0.32 ns on 47 pins, and 79.4 ps of port skew at the lock synchronizer. The DRC of
-both levels ran on the windows that the tool draws, not on the whole die. `make handoff` collected the views of
-both levels from the latest build.
+**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst), with one change since freeze for review row V5.
+The tile is rebuilt at the 53% outline (139.86 um square) and its whole run gave `SIGNOFF PASS npu_tile` with 28 checks passed
+(runs/route-tile-pes3-140.rst). The top (run route-top-fifth, commit b5fdc32 and the reroute of commit eeb3f2f)
+gave `SIGNOFF FAIL npu_top` with 24 checks passed, failing on slack and clocks, whose new misses the pending list did
+not name yet, and on levels, which read a partial tile run stored beside the passed one. With the list as it now
+stands and that run moved, `--only slack,clocks,electrical,levels` gives OPEN, OPEN, OPEN and PASS, and the mutants
+stand OPEN. The stream ports are timed against their forwarded clock `clk_core_fwd`, and flat timing
+across the tile boundary now agrees with the top's own timing on the tile views. The misses that remain are the
+top's own and stand in `signoff/pending` with their figures: setup -7.2 ps at SS on 3 endpoints, hold -22.1 ps at
+FF on 69 stream input paths and -45.5 ps at the `stream_clk` port in the shift mode, slew at 100 tied tile inputs
+against the tile views' 50 ps limit, clock slew and port skew at two synchronizers, and the top's mutants at 25 of
+30 against 26. DRC ran on the windows that the tool draws, not on the whole die. Release 1.0 is described at the
+end of this page.
 
 ## Targets and measured results
 
 | target | specification | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
-| core clock, tile, setup at SS with 5% OCV | 909 ps | +0.4 ps routed and extracted, SIGNOFF PASS | route-tile-pes3-141-b | 642a7e5 |
-| hold, tile | no violation | +3.5 ps, sign-off | route-tile-pes3-141-b | 642a7e5 |
-| tile port budgets and clock pin slew | the specification's | met, sign-off (clock pin slew under 60 ps at TT) | route-tile-pes3-141-b | 642a7e5 |
-| core clock, top, setup at SS | 909 ps | -29.2 ps routed and extracted (52 endpoints, from the sequencer into the weight ingress), a listed miss | route-top-fourth | c923177 |
-| hold, top | no violation | +1.2 ps (func and shift, FF), +12.8 ps (func SS), sign-off | route-top-fourth | c923177 |
-| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 478 to 503 ps at SS (25 ps skew) and 306 to 324 ps at FF; core port registers 635 to 756 ps at SS (mean 656 ps); the lock synchronizer 79.4 ps after the port registers' mean at sign-off, a listed miss | route-top-fourth, `make clock-report-top` | c923177 |
-| tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 45 of 225 windows drawn | route-tile-pes3-141-b | 642a7e5 |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc passed on the 434 of 2,170 windows drawn | route-top-fourth | c923177 |
-| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile (7,368 flops), 10 at the top (8 through the tiles, 2,269 flops in the top's own two); shift simulation through both routed levels passed and failed on a broken copy | route-top-fourth, `make scan-shift-tile scan-shift-top` | c923177 |
-| MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | bench `+test=workload` | c7dd716 |
+| core clock, tile, setup at SS with 5% OCV | 909 ps | +5.2 ps routed and extracted (port paths; +12.0 ps inside), sign-off | route-tile-pes3-140 | 0c85a25 |
+| hold, tile | no violation | +3.1 ps at FF, sign-off | route-tile-pes3-140 | 0c85a25 |
+| tile utilization | 53% on the routed tile | 52.9% routed (cells 7,804 um2, SRAMs 2,230 um2, core 18,961 um2), outline 19,561 um2 against at most 19,600 | route-tile-pes3-140, `make check-floorplan-tile-final` | 0c85a25 |
+| core clock, top, setup at SS | 909 ps | -7.2 ps routed and extracted (3 endpoints, from the sequencer into the egress), a listed miss | route-top-fifth | eeb3f2f |
+| hold, top | no violation | -22.1 ps at FF on 69 stream input paths (func), -45.5 ps at the `stream_clk` port (shift, FF), listed misses; +6.4 ps at SS (func) | route-top-fifth | eeb3f2f |
+| stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | sdc check passed; setup met at every stream port; hold as above | route-top-fifth | eeb3f2f |
+| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 552.7 to 573.2 ps at SS (20.5 ps skew) and 338.4 to 352.1 ps at FF; core port registers 709.7 to 842.2 ps at SS (mean 732.9 ps); port skew 97.6 ps at the core reset synchronizer and clock slew 67.6 ps at TT at the lock synchronizer, listed misses | route-top-fifth, `make clock-report-top` | eeb3f2f |
+| tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 40 of 196 windows drawn, and on 40 others with `--seed 2` | route-tile-pes3-140 | 0c85a25 |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations, routing check passed; lvs passed; drc passed on the 414 of 2,070 windows drawn | route-top-fifth | eeb3f2f |
+| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile (7,368 flops), 10 at the top (8 through the tiles, 2,269 flops in the top's own two); shift simulation through both routed levels passed and failed on a broken copy | route-top-fifth, `make scan-shift-tile scan-shift-top` | eeb3f2f |
+| MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | bench `+test=workload` | a71a4dc |
 | broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | `make whitebox` | ceb82a1 |
-| tile utilization | 53% on the routed tile | 51.8% routed | route-tile-pes3-141-b | 642a7e5 |
-| top aspect ratio | 2.3:1 | 697.2 x 303.12 um, 2.300:1 | rtl-freeze | c7dd716 |
-| channels between tiles | at most 12 um | 10.008 um | rtl-freeze | c7dd716 |
-| SLVT share | at most 32% | tile 10.8%, top 13.8%, whole die 10.9% (routed) | route-top-fourth, `make vt-share` | c923177 |
-| cells | about 206,000 | 496,508 routed (tile 59,998, top 16,524), a listed miss | route-top-fourth, `make vt-share` | miss, listed |
-| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.675% VDD, 0.670% VSS at 50.9 mW; top 1.429% VDD, 1.809% VSS, VDDPLL 0.475% | route-tile-pes3-141-b, route-top-fourth, `make ir-report-top` | 642a7e5, c923177 |
-| idle standard-cell power | at most 15% of full load | tile 4.66% (1.033 of 22.19 mW); die 5.18% (9.560 of 184.39 mW) | `make idle-power-tile idle-power-top` | 642a7e5, c923177 |
-| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | rtl-freeze | ed249ba |
-| flat timing across both levels | setup and hold met | func SS setup -36 ps on 143 endpoints (from the top into a tile -36 ps, from a tile into the top -33 ps, the top's own -29 ps) and FF hold -3 ps on 2 paths from the top into a tile, a listed miss; inside the tiles setup +23 ps, hold +28 ps (SS) and +3 ps (FF); shift mode setup +4.05 ns, hold +13 ps (SS) and -3 ps (FF) on the same 2 paths | route-top-fourth, `make flat-timing` | c923177 |
+| top aspect ratio and area | 2.3:1, at most 207,500 um2 | 689.724 x 299.88 um, 2.300:1, 206,834 um2 | route-top-fifth | eeb3f2f |
+| channels between tiles | at most 12 um | 10.044 um | route-top-fifth | eeb3f2f |
+| SLVT share | at most 32% | tile 11.0%, top 16.0%, whole die 11.2% (routed) | route-top-fifth, `make vt-share` | eeb3f2f |
+| cells | about 206,000 | 496,515 routed (tile 59,764, top 18,403), a listed miss | route-top-fifth, `make vt-share` | miss, listed |
+| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS at 51.0 mW; top 0.510% VDD, 1.478% VSS, VDDPLL 0.475% | route-tile-pes3-140, route-top-fifth, `make ir-report-top` | 0c85a25, eeb3f2f |
+| idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.28% (9.779 of 185.16 mW) | `make idle-power-tile idle-power-top` | 0c85a25, eeb3f2f |
+| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | route-tile-pes3-140, mutants-top | a71a4dc |
+| mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26) and 15 of 20, a listed miss | route-tile-pes3-140, mutants-top | a71a4dc |
+| flat timing across both levels | setup and hold met | across the tile boundary setup +14 ps (top into a tile) and +37 ps (tile into the top) at SS, hold +3 ps and +38 ps at FF; inside the tiles +24 ps and +3 ps; the top's own paths miss as sign-off reads them (setup -7 ps at SS, hold -22 ps at FF, shift hold -126 ps at the `stream_clk` port), a listed miss | route-top-fifth, `make flat-timing` | eeb3f2f |
 
 The cell count is about twice the plan's. The flop scratchpads of the PE have the planned sizes and ports, but their
 two write and four read ports map to about 13,000 cells a PE in ASAP7. Three PEs a tile, the lowest count the
@@ -83,9 +88,10 @@ layout steps run in two lanes side by side; a fresh clone passed all 16 steps in
 the default `THREADS=8` (commit a70e7a9).
 
 `make signoff` builds both levels from a clean checkout to GDS (the routed tile and its views, then the top against
-them), runs the sign-off command on each and then the project's own checks, and fails if any of them failed.
-`make handoff` collects GDS, abstract, Liberty, netlist, SPEF and SDC of both levels and the PLL's views in
-`build/handoff`. `make check-views` then loads the top's abstract and Liberty with the PLL's views in OpenROAD, one
+them), runs the sign-off command on each and then the project's own checks, and fails if any of them failed;
+`RELEASE=1` applies the release bars. `make handoff` then collects GDS, abstract, Liberty, SDC and the PLL's views
+with their generator and model in `build/handoff`, and each level's netlist and SS, TT and FF parasitics from its
+sign-off run. `make check-views` then loads the top's abstract and Liberty with the PLL's views in OpenROAD, one
 corner a session, and `make check-views-selftest` shows it failing on broken copies. The PLL keep-out self-test
 (`make check-keepout-selftest`) needs a placed top and is not in CI.
 
@@ -93,3 +99,16 @@ Other targets: `make model` (Murphi models, outside CI), `make tile-synth tile-p
 tile-views`, `make top-synth top-place top-final top-views`, `make whitebox`, `make fourstate`, `make unit`,
 `make coverage-tile coverage-top`, `make flat-timing`, `make scan-shift-tile scan-shift-top`. Build results go to `build/`, which may be a link to a
 folder outside the checkout.
+
+## Release 1.0
+
+Release 1.0 is the commit that brings this page. It holds the frozen RTL with its one later change, the constraints
+by mode, the flow and its ECO stages, the PLL views with their generator, the specification, integration notes and
+review table, and the records of the runs whose figures stand above: route-tile-pes3-140 and route-top-fifth, built
+from the flow at commit eeb3f2f. `make handoff` collects the views of both levels from that build, and
+`make check-views` loads them.
+
+It goes out with the top not signed off, and with every miss in `signoff/pending`. The release bars were run on
+the tile only, as `signoff run signoff/npu_tile.toml --release` on the build above: `SIGNOFF PASS npu_tile: 29 passed`, its figures equal to the record. `make signoff
+RELEASE=1` from a clean clone, which rebuilds both levels (about five hours here), was not run for this release,
+and the top's whole run above, whose verdict is not PASS, fails the release bars as it stands.
