@@ -84,8 +84,8 @@ It runs `signoff lock`, the project's own check self-tests (floorplan, SLVT shar
 timing), the unit benches, the white-box broadcast and four-state reset simulations, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the tile through global placement with its floorplan and scan
 targets, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The simulations and the
-layout steps run in two lanes side by side; a fresh clone passed all 16 steps in 21 minutes on this machine at
-the default `THREADS=8` (commit a70e7a9).
+layout steps run in two lanes side by side; a fresh clone passed all 16 steps in 18 minutes on this machine at
+the default `THREADS=8` (commit 54b65fe).
 
 `make signoff` builds both levels from a clean checkout to GDS (the routed tile and its views, then the top against
 them), runs the sign-off command on each and then the project's own checks, and fails if any of them failed;
