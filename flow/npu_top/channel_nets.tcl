@@ -126,7 +126,10 @@ foreach entry $candidates {
 
 # SCAN RETURNS
 # Each chain leaves column 3 on its east edge, runs up or down the east margin to the channel and west
-# along it, with a buffer at each column's crossing, to the west column.
+# along it, with a buffer at each column's crossing and one halfway between each two, to the west column.
+# With buffers only at the crossings, 143 to 150 um apart, two of them read 0.346 ns and 0.345 ns against
+# the 0.32 ns limit at their inputs, and sizing their drivers up to BUFx16f gained nothing, since the
+# wire sets the slew there (run route-top-sixth).
 set returned 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -136,10 +139,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {$source eq "NULL" || [tile_column $source] != 3} { error "channel_nets: scan_out\[$chain\] is not driven by column 3" }
   set previous [channel_buffer scan_out_${chain}_east $east_x $channel_y]
   [$previous findITerm A] connect $net
+  set previous_x $east_x
   foreach column {3 2 1 0} {
-    set node [channel_buffer scan_out_${chain}_c$column [expr {[lindex $column_x $column] - $half_channel}] $channel_y]
-    [$node findITerm A] connect [[$previous findITerm Y] getNet]
+    set crossing_x [expr {[lindex $column_x $column] - $half_channel}]
+    set middle [channel_buffer scan_out_${chain}_m$column [expr {($previous_x + $crossing_x) / 2.0}] $channel_y]
+    [$middle findITerm A] connect [[$previous findITerm Y] getNet]
+    set node [channel_buffer scan_out_${chain}_c$column $crossing_x $channel_y]
+    [$node findITerm A] connect [[$middle findITerm Y] getNet]
     set previous $node
+    set previous_x $crossing_x
   }
   $port disconnect
   $port connect [[$previous findITerm Y] getNet]

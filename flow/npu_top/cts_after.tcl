@@ -157,6 +157,7 @@ set axi_net [[[$block findInst u_clock_root.u_axi_gate.u_icg] findITerm GCLK] ge
 set groups [list \
   core [$block findNet clk_core_regs] clk_core \
   array [$block findNet clk_array_regs] clk_core \
+  array_far [$block findNet clk_array_far_regs] clk_core \
   axi $axi_net clk_axi \
   root [$block findNet clk_root_regs] clk_core]
 foreach {name net clock} $groups {

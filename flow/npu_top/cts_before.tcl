@@ -110,6 +110,32 @@ if {[llength $tile_pins] != 8} {
 }
 set array_tap [tap_net $array_net $tile_pins BUFx12f_ASAP7_75t_L clk_array_regs]
 
+# The tile reset registers that stand beside the tiles, up to 400 um east of the stream registers in the
+# west column, get a tap of their own. On one tap with them, the tree's root went to x = 217 um, and the
+# stream registers' clock ran some 400 um of wire out and back: its arrival scaled from SS to FF by
+# 0.603, against 0.555 for the branch of the stream_clk port, which then led the stream registers by
+# 31 ps at FF, and the hold delay that this asks of the stream inputs cost them setup at SS (run
+# route-top-sixth). An earlier build cloned the tap's buffer for the same registers (clock_eco.tcl).
+set west_edge [::tcl::mathfunc::min {*}[lmap iterm $tile_pins { [[$iterm getInst] getBBox] xMin }]]
+set far_pins {}
+foreach iterm [$array_tap getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getBBox] xMin] >= $west_edge} { lappend far_pins $iterm }
+}
+if {[llength $far_pins] == 0} {
+  error "cts_before: no register on [$array_tap getName] east of the west column"
+}
+set tap_box [[[$array_tap getFirstOutput] getInst] getBBox]
+set far_buffer [add_clock_buffer BUFx12f_ASAP7_75t_L clkbuf_clk_array_far_regs \
+  [expr {[$tap_box xMax] / double($dbu) + 1.0}] [expr {[$tap_box yMin] / double($dbu)}]]
+set far_tap [add_clock_net clk_array_far_regs]
+[input_of $far_buffer] connect $array_net
+[output_of $far_buffer] connect $far_tap
+foreach iterm $far_pins {
+  $iterm disconnect
+  $iterm connect $far_tap
+}
+utl::report "cts_before: [llength $far_pins] registers east of the west column moved to [$far_tap getName]"
+
 # H-TREE
 # From the array gate a trunk runs north in the west column and east along the channel between the
 # tile rows to the centre of the array. The tree branches there and twice more along that channel, to
@@ -206,5 +232,5 @@ foreach inst $::htree_cells { $inst setPlacementStatus FIRM }
 # TREES
 # The tree builder builds only the register taps and the register clock; the H-tree is left as it is.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -clk_nets [list [$core_tap getName] [$array_tap getName] [$axi_net getName]]]
+  -clk_nets [list [$core_tap getName] [$array_tap getName] [$far_tap getName] [$axi_net getName]]]
 set_wire_rc -clock -layer M5

@@ -11,7 +11,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+# M7 pairs every 5.4 um. Each tile draws its 51 mW through the M6 to M7 cuts over its own M6 straps; at a
+# 10.8 um pitch the drop at the tiles' supply pins was 2.025% of VDD against the 2.0% limit (run
+# route-top-sixth), and the same routed database with the grid drawn again at 5.4 um read 1.73% for VDD
+# and 1.37% for VSS in sign-off's ir check (run ir-top-m7).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 4.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
