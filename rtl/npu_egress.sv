@@ -258,8 +258,12 @@ module npu_egress
     end
   end
 
+  // Every word is written at the write pointer, and the pointer only moves when the word was not taken straight into
+  // the port register. This keeps out_ready off the queue's storage enables (run route-top-seventh: 44 of its
+  // endpoints at SS missed setup), and the slot is always free: the reservation caps the words in flight at the port
+  // register and the three queued words, and a bypassed word finds the queue empty.
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (word_push) begin
       queue_data[queue_write] <= word_data;
     end
     if (port_free) begin

@@ -100,9 +100,12 @@ module npu_ingress
     logic last_list;
     logic [3:0] following_tile;
     logic [3:0] first_tile;
+    // Kept apart in synthesis for the same reason as the activation counts below.
+    (* keep *) logic [6:0] flits_left_less;
 
     assign first_tile = next_tile(tile_mask, 4'd0);
     assign following_tile = next_tile(tile_mask, {1'b0, list_tile} + 4'd1);
+    assign flits_left_less = flits_left - 7'd1;
     assign list_ends = ~header_expected & (flits_left == 7'd1);
     assign last_list = (list_pe == LAST_PE) && (wgt_broadcast || following_tile[3]);
 
@@ -122,7 +125,7 @@ module npu_ingress
         if (header_expected) begin
           flits_left <= in_data[6:0];
         end else begin
-          flits_left <= flits_left - 7'd1;
+          flits_left <= flits_left_less;
         end
         header_expected <= list_ends;
         if (list_ends) begin
@@ -148,6 +151,12 @@ module npu_ingress
 
   end else begin : g_activations
     logic [19:0] words_left;
+    // The counts' next values are kept apart in synthesis, so that the late accept from the port selects them at the
+    // registers instead of entering the carry chains (run route-top-seventh: 335 ps of cells from ifm_in_valid to
+    // words_left).
+    (* keep *) logic [19:0] words_left_less;
+    (* keep *) logic [8:0] tile_words_more;
+    (* keep *) logic [PE_W-1:0] word_pe_next;
     logic [PE_W-1:0] word_pe;
     logic [2:0] unicast_tile;
     logic [8:0] tile_words;
@@ -160,6 +169,9 @@ module npu_ingress
     assign first_tile = next_tile(tile_mask, 4'd0);
     assign following_tile = next_tile(tile_mask, {1'b0, unicast_tile} + 4'd1);
     assign wrapped_tile = following_tile[3] ? first_tile[2:0] : following_tile[2:0];
+    assign words_left_less = words_left - 20'd1;
+    assign tile_words_more = tile_words + 9'd1;
+    assign word_pe_next = (word_pe == LAST_PE) ? '0 : word_pe + 1'b1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -173,14 +185,14 @@ module npu_ingress
         unicast_tile <= first_tile[2:0];
         tile_words <= '0;
       end else if (accept) begin
-        words_left <= words_left - 20'd1;
-        word_pe <= (word_pe == LAST_PE) ? '0 : word_pe + 1'b1;
+        words_left <= words_left_less;
+        word_pe <= word_pe_next;
         // unit_words of 0 counts as 512
         if (tile_words == unit_words - 9'd1) begin
           tile_words <= '0;
           unicast_tile <= wrapped_tile;
         end else begin
-          tile_words <= tile_words + 9'd1;
+          tile_words <= tile_words_more;
         end
       end
     end

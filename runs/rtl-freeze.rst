@@ -22,6 +22,15 @@ array gate held open while either array reset    bench run ``reset_idle`` (revie
 register is low (``npu_reset_ctrl``)             core periods the gate closed again for edges n + 5 and n + 6, and the
                                                  core logic left reset at m + 6 against the interface's m + 4 (run
                                                  mutants-top)
+``npu_ingress``: the next values of the stream  top sign-off: setup -20.6 ps at SS from ``ifm_in_valid`` to
+counts (``words_left``, ``tile_words``,          ``u_ingress_ifm.g_activations.words_left[14]``, about 335 ps of cells:
+``word_pe``, ``flits_left``) kept apart in       synthesis had folded the accept into the count's borrow chain (run
+synthesis (``keep``)                             route-top-seventh); with that count alone kept apart, the placed top's
+                                                 next worst path from the input ran the same way into ``tile_words``
+``npu_egress``: every output word written at     top sign-off: 44 of the 54 setup misses at SS came from
+the queue's write pointer, which moves only for  ``ofm_out_ready``, which reached the 192 queue registers' enables
+a word not taken into the port register          through the bypass term; the slot written is always free, as in
+                                                 ``npu_flit_fifo`` (run route-top-seventh)
 ================================================ =====================================================================
 
 The top bench (10 runs, 12 since the reset and PLL runs of review rows V5 and V6) and the tile bench pass after each

@@ -81,6 +81,99 @@ proc tree_leaves {net} {
   return $leaves
 }
 
+# LEAF WIRES
+# The tree builder hangs sparse registers straight on a buffer of an upper level. In run route-top-seventh
+# the far array tap's BUFx24 in the channel drove four egress link registers over a long M5 leaf wire,
+# with a clock slew of 79.5 ps at TT against the 60 ps that sign-off allows, and three tile reset
+# registers read 62 to 68 ps; the library's 320 ps limit, which the tree's own repair keeps, never
+# flagged them. On M5 (19.3 ohm and 0.17 fF a micron), 80 um of wire adds about 21 ps of RC, so the
+# registers of each tap that lie more than 80 um from their net's driver are put behind repeaters: those
+# in one 80 um square of the die get one repeater at their centroid, or, where that lies farther than 80 um,
+# one 80 um along the way, which is then judged again. A repeater roughly halves the wire that it splits,
+# so the registers' arrival moves little, and the taps are balanced after it.
+set leaf_limit 80.0
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc clock_nets_below {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets {*}[clock_nets_below [$output getNet]] }
+      }
+    }
+  }
+  return $nets
+}
+proc worst_clock_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set pin [sta::find_pin [$iterm getName]]
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [get_property $pin slew_max_$edge])}]
+    }
+  }
+  return $worst
+}
+set axi_gate_net [[[$block findInst u_clock_root.u_axi_gate.u_icg] findITerm GCLK] getNet]
+set leaf_roots [list [$block findNet clk_core_regs] [$block findNet clk_array_regs] [$block findNet clk_array_far_regs] \
+  [$block findNet clk_root_regs] $axi_gate_net]
+set leaf_sinks {}
+foreach root $leaf_roots { lappend leaf_sinks {*}[tree_sinks $root] }
+set slew_before [worst_clock_slew $leaf_sinks]
+set queue {}
+foreach root $leaf_roots { lappend queue {*}[clock_nets_below $root] }
+set repeaters 0
+while {[llength $queue] > 0 && $repeaters < 200} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[llength [$net getBTerms]] > 0} { continue }
+  lassign [inst_centre [[$net getFirstOutput] getInst]] driver_x driver_y
+  set buckets [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} { continue }
+    lassign [inst_centre [$iterm getInst]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_limit} { continue }
+    dict lappend buckets "[expr {int(floor($x / $leaf_limit))}],[expr {int(floor($y / $leaf_limit))}]" $iterm
+  }
+  dict for {key iterms} $buckets {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      lassign [inst_centre [$iterm getInst]] sink_x sink_y
+      set x [expr {$x + $sink_x / [llength $iterms]}]
+      set y [expr {$y + $sink_y / [llength $iterms]}]
+    }
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $leaf_limit} {
+      set x [expr {$driver_x + ($x - $driver_x) * $leaf_limit / $distance}]
+      set y [expr {$driver_y + ($y - $driver_y) * $leaf_limit / $distance}]
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$net getName] -load_pins [lmap iterm $iterms { sta::find_pin [$iterm getName] }] \
+      -location [list $x $y] -buffer_name clkrep_$repeaters -net_name clknet_rep_$repeaters
+    # With one load pin, insert_buffer ignores -net and names the buffer and its net itself, so the repeater is
+    # found as the new driver of the loads, and given its name.
+    set new_net [[lindex $iterms 0] getNet]
+    set repeater [[$new_net getFirstOutput] getInst]
+    if {[[$repeater getMaster] getName] ne "BUFx6f_ASAP7_75t_L" || $new_net eq $net} {
+      error "cts_after: insert_buffer put no repeater before [[lindex $iterms 0] getName]"
+    }
+    if {[$repeater getName] ne "clkrep_$repeaters"} { $repeater rename clkrep_$repeaters }
+    lappend queue $new_net
+    incr repeaters
+  }
+}
+if {[llength $queue] > 0} {
+  error "cts_after: leaf wires still over $leaf_limit um after $repeaters repeaters"
+}
+estimate_parasitics -placement
+utl::report "cts_after: $repeaters clock repeaters for registers over [format %.0f $leaf_limit] um from their driver; worst register clock slew [format %.1f $slew_before] to [format %.1f [worst_clock_slew $leaf_sinks]] ps at SS, estimated"
+
 # FORWARDED CLOCK PORTS
 # Each port buffer joins the leaf of its tree whose driver lies nearest to it.
 foreach entry $::clock_port_buffers {
@@ -267,7 +360,7 @@ balance_branch "stream_clk port buffer" [list [input_of $stream_buffer]] [list [
 # estimated again after it, or repair stops (EST-0104).
 global_connect
 estimate_parasitics -placement
-set_dont_touch [get_cells -quiet {clkbuf_* clkdelay_* clkload* *.u_icg}]
+set_dont_touch [get_cells -quiet {clkbuf_* clkdelay_* clkrep_* clkload* *.u_icg}]
 set ::env(SKIP_GATE_CLONING) 1
 
 # TIMING REPAIR

@@ -264,6 +264,51 @@ if {$step eq "clock"} {
     return $removed
   }
 
+  # Register clock slew
+  # Sign-off holds register clock pins to 60 ps of slew at TT. In run route-top-seventh seven pins of the far
+  # array tap read 62 to 80 ps after routing, where the clock tree database had estimated every register clock pin
+  # under 45 ps at SS; wire slew changes little between SS and TT (the lock synchronizer's leaf read 71 ps at SS and
+  # 67.6 ps at TT in run route-top-fifth). So every register clock pin over 50 ps at SS on the extracted wires gets
+  # a repeater beside it, one for the pins of a net that lie within one 40 um square of the die, and the nets are
+  # routed again below. A register's arrival moves by the repeater less the wire that it saves.
+  set slow_pins {}
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$inst getMaster] isBlock]} { continue }
+    if {[string match ICG* [[$inst getMaster] getName]]} { continue }
+    set pin [sta::find_pin [$clock_pin getName]]
+    set slew 0.0
+    foreach edge {rise fall} { set slew [expr {max($slew, [get_property $pin slew_max_$edge])}] }
+    if {$slew > 50.0} { dict lappend slow_pins [[$clock_pin getNet] getName] $clock_pin }
+  }
+  set repeaters 0
+  dict for {net_name iterms} $slow_pins {
+    set buckets [dict create]
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set x [expr {$x / double([$block getDbUnitsPerMicron])}]
+      set y [expr {$y / double([$block getDbUnitsPerMicron])}]
+      dict lappend buckets "[expr {int(floor($x / 40.0))}],[expr {int(floor($y / 40.0))}]" [list $iterm $x $y]
+    }
+    dict for {key members} $buckets {
+      set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+      set loads [lmap member $members { lindex $member 0 }]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net_name -load_pins [lmap iterm $loads { sta::find_pin [$iterm getName] }] \
+        -location [list $x $y] -buffer_name clkrep_route_$repeaters -net_name clknet_rep_route_$repeaters
+      # With one load pin, insert_buffer names the buffer itself, so the repeater is found as the loads' new driver.
+      set repeater [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+      if {[[$repeater getMaster] getName] ne "BUFx6f_ASAP7_75t_L"} {
+        error "route_eco clock: insert_buffer put no repeater before [[lindex $loads 0] getName]"
+      }
+      if {[$repeater getName] ne "clkrep_route_$repeaters"} { $repeater rename clkrep_route_$repeaters }
+      $repeater setDoNotTouch 1
+      utl::report "route_eco clock: clkrep_route_$repeaters on $net_name for [llength $loads] registers at ([format %.1f $x], [format %.1f $y])"
+      incr repeaters
+    }
+  }
+  utl::report "route_eco clock: $repeaters repeaters for register clock pins over 50 ps at SS"
+
   # Extracted arrivals
   set core_root [[output_of [$block findInst clkbuf_clk_core_regs]] getNet]
   set axi_root [[output_of [$block findInst u_clock_root.u_axi_gate.u_icg]] getNet]
