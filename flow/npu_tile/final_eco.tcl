@@ -56,44 +56,52 @@ foreach inst_name $on_path {
 utl::report "final_eco: [llength $on_path] cells on setup paths within $margin ps swapped"
 
 # SLEW
-# The driver of each net over the limit takes the SLVT cell of its footprint.
+# The driver of each net over the limit takes the SLVT cell of its footprint; where the driver is SLVT already, the
+# net's loads are swapped as below. Slew is judged again after each round, up to three: a rebuild of the tile from
+# its committed files left the wgt router's 89-pin net 3.2 ps over at FF after the driver's swap, since one round
+# only swapped the driver.
 set swapped 0
-sta::redirect_string_begin
-report_check_types -max_slew -violators -digits 4
-set text [sta::redirect_string_end]
-set drivers {}
-foreach line [split $text "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} { continue }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} { error "final_eco: no pin $pin_name" }
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [lsearch -exact $drivers $driver] < 0} { lappend drivers $driver }
-}
-foreach driver $drivers {
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
-    set replacement [[ord::get_db] findMaster $faster]
-    if {$replacement eq "NULL"} { error "final_eco: no $faster" }
-    $inst swapMaster $replacement
-    incr swapped
-    utl::report "final_eco: [$inst getName] $master to $faster"
-    continue
+for {set round 1} {$round <= 3} {incr round} {
+  set round_start $swapped
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} { continue }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} { error "final_eco: no pin $pin_name" }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [lsearch -exact $drivers $driver] < 0} { lappend drivers $driver }
   }
-  # A driver that is SLVT already: the net's SLVT loads take the RVT cell of their footprint, whose inputs
-  # load it less, where the setup slack through them stays above the margin.
-  set loads 0
-  foreach iterm [[$driver getNet] getITerms] {
-    set load [$iterm getInst]
-    set load_master [[$load getMaster] getName]
-    if {![$iterm isInputSignal] || ![regsub {_ASAP7_75t_SL$} $load_master {_ASAP7_75t_R} slower]} { continue }
-    set output [get_pins -quiet -of_objects [get_cells [$load getName]] -filter "direction == output"]
-    if {$output eq "" || [get_property [lindex $output 0] slack_max] < 3 * $margin} { continue }
-    $load swapMaster [[ord::get_db] findMaster $slower]
-    incr loads
+  foreach driver $drivers {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+      set replacement [[ord::get_db] findMaster $faster]
+      if {$replacement eq "NULL"} { error "final_eco: no $faster" }
+      $inst swapMaster $replacement
+      incr swapped
+      utl::report "final_eco: [$inst getName] $master to $faster"
+      continue
+    }
+    # A driver that is SLVT already: the net's SLVT loads take the RVT cell of their footprint, whose inputs
+    # load it less, where the setup slack through them stays above the margin.
+    set loads 0
+    foreach iterm [[$driver getNet] getITerms] {
+      set load [$iterm getInst]
+      set load_master [[$load getMaster] getName]
+      if {![$iterm isInputSignal] || ![regsub {_ASAP7_75t_SL$} $load_master {_ASAP7_75t_R} slower]} { continue }
+      set output [get_pins -quiet -of_objects [get_cells [$load getName]] -filter "direction == output"]
+      if {$output eq "" || [get_property [lindex $output 0] slack_max] < 3 * $margin} { continue }
+      $load swapMaster [[ord::get_db] findMaster $slower]
+      incr loads
+    }
+    incr swapped $loads
+    utl::report "final_eco: $loads RVT loads on [[$driver getNet] getName]"
   }
-  incr swapped $loads
-  utl::report "final_eco: $loads RVT loads on [[$driver getNet] getName]"
+  utl::report "final_eco: slew round $round, [expr {$swapped - $round_start}] cells swapped"
+  if {$swapped == $round_start} { break }
 }
 utl::report "final_eco: $swapped slew drivers and loads swapped"
 
