@@ -11,7 +11,7 @@ the ports that their network's traffic uses (no router turns a flit north or sou
 in every router mode with the router modes sent to all eight tiles, each tile's ``rst_n`` comes from its own reset
 register and is registered again at the tile's pin, a tile has three PEs instead of four, and the register clock is
 a clock gate passing every second core pulse, with both clocks forwarded. The rows describe the design with these
-changes. Every row has the fix and the run that it names; V4's run still lists a setup miss at the stream inputs.
+changes. Every row has the fix and the run that it names; V4's run still lists timing misses at the stream ports.
 
 .. list-table::
    :header-rows: 1
@@ -175,10 +175,12 @@ changes. Every row has the fix and the run that it names; V4's run still lists a
        the stream ports' 455 ps input and 410 ps output delays against it at the pin, hold included. The clock
        tree hangs the port's buffer on the branch of the core registers' tree whose arrival comes nearest the
        stream registers' mean, and the routed ECO moves it again on extracted wires before its hold repair.
-     - Sign-off at the top, run route-top-sixth: the sdc check passes with the port budgets counted against the
-       pin, and setup and hold at the stream ports are judged in every corner. Hold is met at the stream ports
-       and setup at the outputs; the inputs miss setup at SS by 57.6 ps on 319 paths, since the port clock's OCV
-       and the hold delay that FF needs leave too little of the 455 ps budget, a listed miss
+     - Sign-off at the top, run route-top-eighth: the sdc check passes with the port budgets counted against the
+       pin, and setup and hold at the stream ports are judged in every corner. Setup at the outputs and at the
+       ``wgt_in`` and ``ofm_out_ready`` inputs is met. Listed misses: setup at SS -22.1 ps on 80 paths from
+       ``ifm_in_valid`` into the ingress slots, where the port's and the registers' clock branches part at the
+       root and the 5% OCV takes 79 ps of the window (27 ps given back); hold at FF -2.7 ps on 13 of the
+       ``ofm_out_data`` outputs; and the stream inputs' hold in the shift mode, -11.5 ps at SS
    * - V5
      - The plan's reset chain cleared the core logic at n + 3 against the interface's n + 4, so a write could
        complete at the edge of the clear. An idle reset (gate closed) entered reset one edge later than a

@@ -6,8 +6,8 @@ connects its stream fabric and the test controller to the west edge, its AXI4-Li
 to the south edge, and its supplies to bumps above the block. These notes list what the SoC must provide and what it
 receives. The ports, registers and protocols are specified in the interface notes (CAPERS-NPU ports and registers).
 
-The measured figures below come from runs route-tile-pes3-140 and route-top-sixth, the last complete build of both
-levels.
+The measured figures below come from runs route-tile-pes3-140 and route-top-eighth, the last complete build of both
+levels (the tile rebuilt in the latter with the figures of the former).
 
 Clocks
 ------
@@ -114,10 +114,11 @@ net         nominal   SS       feed
 =========== ========= ======== ==========================================================================
 
 * Each bump is modelled as feed points on the M9 straps of its net under a 16 um pad, four points 4 um apart on each
-  strap. The sign-off configuration of run route-top-sixth holds 584 ``VDD`` points, 616 ``VSS`` points and 8
+  strap. The sign-off configuration of run route-top-eighth holds 584 ``VDD`` points, 616 ``VSS`` points and 8
   ``VDDPLL`` points (2 bumps). The bump lists follow the die and are written again for each outline.
 * The top's grid has M8 and M9 straps 2.0 um wide on an 8 um pitch for each ``VDD`` and ``VSS`` pair, over the whole
-  die. M7 straps tie them to the tiles' M6 power pins. The tiles have their own grid from M1 to M6.
+  die. M7 straps, a VDD and VSS pair every 5.4 um, tie them to the tiles' M6 power pins. The tiles have their own
+  grid from M1 to M6.
 * The PLL body (40 x 40 um at (10, 10)) sits inside a 10 um keep-out, (0, 0) to (60, 60). No cell stands in it and no
   signal other than the PLL's own crosses it. The core straps stop at its edge.
 * ``VDDPLL`` has its own M7 to M9 straps over the PLL. The PLL's ground reaches core ``VSS`` through a ``VSS`` ring
@@ -133,12 +134,11 @@ figure                                          measured                 limit  
 =============================================== ======================== ============ ===============================
 static IR, tile ``VDD`` / ``VSS``               0.672% / 0.662%          1.0%         route-tile-pes3-140,
                                                 (4.23 / 4.17 mV)                      ``make ir-report-tile``
-static IR, top ``VDD`` / ``VSS``                2.025% / 1.738%          2.0%         route-top-sixth
-                                                (12.8 / 11.0 mV), ``VDD``
-                                                a listed miss
-static IR, ``VDDPLL``                           0.475% (2.99 mV)         2%           route-top-sixth
+static IR, top ``VDD`` / ``VSS``                1.735% / 1.373%          2.0%         route-top-eighth,
+                                                (10.93 / 8.65 mV)                     ``make ir-report-top``
+static IR, ``VDDPLL``                           0.475% (2.99 mV)         2%           route-top-eighth
 power at sign-off, one tile                     51.02 mW                              route-tile-pes3-140
-power at sign-off, the whole block (eight       417.5 mW                              route-top-sixth
+power at sign-off, the whole block (eight       417.4 mW                              route-top-eighth
 tiles at 51.02 mW, the top's own cells, the
 PLL at 3 mW)
 all of the block under the workload             418.17 mW                             route-top-sixth,
@@ -156,8 +156,9 @@ idle standard cells, whole die                  9.779 mW, 5.28% of load  15%    
 The idle window is the thousand cycles between frames after the workload's layer, with the PLL locked. The SRAM
 power rests on the SRAMs' typical-only Liberty, so it is an estimate. The top's IR figures of the earlier runs
 (route-top-fourth and route-top-fifth, 0.51% on ``VDD``) counted no tile power, since a partial tile run then stood
-beside the whole one; with each tile at its 51.02 mW the top's ``VDD`` drop is 2.025%, every tile's supply pins
-within 0.2 mV of the worst.
+beside the whole one. With each tile at its 51.02 mW the top's ``VDD`` drop was 2.025% with M7 pairs every 10.8 um
+(run route-top-sixth), every tile's supply pins within 0.2 mV of the worst, and is 1.735% with M7 pairs every 5.4 um
+(run route-top-eighth).
 
 Test
 ----
@@ -174,7 +175,7 @@ chains      path                                         flops each
 9           the top's own flops                          1,135
 =========== ============================================ ============
 
-The lengths are those that ``make scan-shift-top`` traced and shifted in run route-top-sixth. A row chain passes
+The lengths are those that ``make scan-shift-top`` traced and shifted in run route-top-eighth. A row chain passes
 1,842 flops in each of its four tiles. A full load takes 7,368 shifts, about 74 us at 100 MHz.
 Every scan flop drives the next from its inverted output, so a chain of odd length (chain 9) inverts the data it
 passes. Synchronizer flops are on no chain. In functional mode ``test_mode`` and ``scan_en`` are held low, and the
@@ -244,20 +245,19 @@ route-top-sixth it gave the same lines at SS, TT and FF, here at SS:
 Known limits and open items
 ---------------------------
 
-* The block is not signed off. The tile gave ``SIGNOFF PASS npu_tile`` with 28 checks passed (run
-  route-tile-pes3-140), and the top gave ``SIGNOFF FAIL npu_top`` with 24 passed (run route-top-sixth). The top's
-  misses stand in the pending list with their figures:
+* The block is not signed off. The tile gave ``SIGNOFF PASS npu_tile`` with 28 checks passed (runs
+  route-tile-pes3-140 and route-top-eighth), and the top gave ``SIGNOFF FAIL npu_top`` with 26 passed (run
+  route-top-eighth). The top's misses stand in the pending list with their figures:
 
-  * setup -57.6 ps at SS on 319 paths from the stream inputs (``ofm_out_ready``, ``ifm_in_valid``,
-    ``wgt_in_valid``): with hold met at FF, these inputs leave no setup margin at SS against the 455 ps budget,
-  * hold -34.4 ps at FF at the ``stream_clk`` port in the shift mode,
-  * ``VDD`` drop 2.025% against 2.0% at the tiles' supply pins,
-  * slew at 101 tile inputs over the tile views' 50 ps limit, every one tied low at the east edge of column 3,
-    and at two scan return repeaters (0.346 ns against 0.32 ns),
+  * setup -22.1 ps at SS on 80 paths from ``ifm_in_valid`` into the ingress slots: the ``stream_clk`` port's clock
+    branch and the stream registers' part at the clock root, and the 5% OCV takes 79 ps of the 455 ps input window,
+  * hold at the stream inputs in the shift mode, -11.5 ps at SS, and -2.7 ps at FF on 13 of the ``ofm_out_data``
+    outputs in the functional mode, with -1.1 ps at FF on one internal path,
   * the top's mutants, 25 of 30 caught against 26.
 
-* Flat timing across both levels passes across the tile boundary and misses on the top's own paths as sign-off
-  reads them (run route-top-sixth, ``make flat-timing``).
+* Flat timing across both levels passes across the tile boundary. It misses on the top's own paths as sign-off reads
+  them in the functional mode, and in the shift mode it reads the stream inputs' hold 26 ps worse than sign-off at SS,
+  since it counts the inputs from the tiles' measured clock insertion (run route-top-eighth, ``make flat-timing``).
 * The top's Liberty has no arc on the stream ports, the AXI ports or ``irq``. Its six arcs at each corner are the
   clock tree paths of ``pll_ref_clk`` and arcs from ``s_axi_aclk`` and ``stream_clk`` to themselves, which OpenSTA
   reads with warning STA-1212 (timing group from output port). The core and register clocks start inside the
@@ -269,8 +269,8 @@ Known limits and open items
 * The SRAMs are the flow platform's fake macros (``fakeram``), with abstract views and typical-only Liberty that the
   constraints derate by 10%. Every figure that passes through an SRAM is therefore an estimate, and their cells are
   empty in both GDS files.
-* DRC ran on the windows that the tool draws, not on the whole die: on the top 414 of 2,070 and 414 more with ``--seed 2``, on the
-  tile 40 of 196 and 40 more with ``--seed 2``.
-* The block has 496,705 cells routed against the specification's about 206,000, a listed miss.
+* DRC ran on the windows that the tool draws, not on the whole die: on the top of run route-top-eighth 414 of 2,070
+  (a second seed ran on the sixth build's top only), on the tile 40 of 196 and 40 more with ``--seed 2``.
+* The block has 496,937 cells routed against the specification's about 206,000, a listed miss.
 * ``report_lib_cell`` of the installed OpenROAD (26Q2) stops with a segmentation fault on both levels' Liberty views
   when it reaches their clock tree path arcs, which have no from pin. Reading and linking the views are not affected.

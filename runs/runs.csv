@@ -23,3 +23,4 @@ route-tile-pes3-140,npu_tile,signoff,5.2,0.0,3.1,0,0,7736,59764,0c85a25
 route-top-fifth,npu_top,signoff,-7.2,-17,-45.5,0,0,2383,18403,eeb3f2f
 route-top-sixth,npu_top,signoff,-57.6,-4322,-34.4,0,0,2381,18593,3335c80
 route-top-seventh,npu_top,signoff,-20.6,,-7.3,0,0,2313,,5bc2fa0
+route-top-eighth,npu_top,signoff,-22.1,-686.5,-11.5,0,0,2388,18825,8d494f8

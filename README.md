@@ -6,19 +6,21 @@ routers and a buffer slice) sit in two rows of four beside the top partition (`n
 clock root, the AXI4-Lite registers, the layer sequencer and the stream ports. Weights are stored without their
 zeros, so a PE spends its cycles only on nonzero weights.
 
-![Routed top (run route-top-sixth): the PLL in its keep-out at the south-west corner, the top's logic and wires in the west column, the eight tiles as blocks, and the clock and link wires in the channels](runs/img/route-top-sixth.png)
+![Routed top (run route-top-eighth): the PLL in its keep-out at the south-west corner, the top's logic and wires in the west column, the eight tiles as blocks, and the clock and link wires in the channels](runs/img/route-top-eighth.png)
 
-**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst), with one change since freeze for review row V5.
-The tile is rebuilt at the 53% outline (139.86 um square) and its whole run gave `SIGNOFF PASS npu_tile` with 28 checks
-passed (runs/route-tile-pes3-140.rst). The top (run route-top-sixth, flow at commit 3335c80) gave `SIGNOFF FAIL
-npu_top` with 24 checks passed; with the pending list written from that run, `--only slack,clocks,electrical,ir,levels`
-gives OPEN, PASS, OPEN, OPEN and PASS, and the mutants stand OPEN. Its clocks now pass (port skew 24.8 ps, clock slew
-38.2 ps) and hold passes in the functional mode at every corner. The misses that remain are the top's own and stand in
-`signoff/pending` with their causes: setup -57.6 ps at SS on 319 paths from the stream inputs, whose window the
-forwarded clock's OCV narrows, hold -34.4 ps at the `stream_clk` port in the shift mode, `VDD` drop 2.025% against
-2.0% at the tiles' supply pins, slew at 101 tied tile inputs and two scan return repeaters, and the top's mutants at
-25 of 30 against 26. Flat timing agrees with the top's own timing and passes across the tile boundary. DRC ran on
-the windows that the tool draws, not on the whole die. Release 1.0 is described at the end of this page.
+**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst), with three changes since freeze, each with its
+report. Both levels were built again from the committed files (run route-top-eighth). The tile's whole run gave
+`SIGNOFF PASS npu_tile` with 28 checks passed, every recorded figure equal to run route-tile-pes3-140. The top (flow
+at commit 8d494f8) gave `SIGNOFF FAIL npu_top` with 26 checks passed: electrical, IR (`VDD` 1.735%), routing, LVS,
+DRC on the windows drawn, clocks (clock slew now within 60 ps at TT) and goals pass. With the pending list written
+from that run, `--only slack,clocks,electrical,ir,levels` gives the verdicts stated in the record. The misses that
+remain are the top's own and stand in `signoff/pending` with their causes: setup -22.1 ps at SS on 80 paths from
+`ifm_in_valid` into the ingress slots, where the forwarded clock's branch and the stream registers' part at the clock
+root and OCV takes 79 ps of the window; hold at the stream inputs in the shift mode (-11.5 ps at SS), -2.7 ps at FF on
+13 stream outputs and -1.1 ps at FF on one internal path; flat timing in the shift mode, which counts the inputs from
+the tiles' measured clock insertion where the top balances to the tile view's midpoint; and the top's mutants at 25 of
+30 against 26. Flat timing passes across the tile boundary. DRC ran on the windows that the tool draws, not on the
+whole die. Release 1.0 is described at the end of this page.
 
 ## Targets and measured results
 
@@ -27,24 +29,24 @@ the windows that the tool draws, not on the whole die. Release 1.0 is described 
 | core clock, tile, setup at SS with 5% OCV | 909 ps | +5.2 ps routed and extracted (port paths; +12.0 ps inside), sign-off | route-tile-pes3-140 | 0c85a25 |
 | hold, tile | no violation | +3.1 ps at FF, sign-off | route-tile-pes3-140 | 0c85a25 |
 | tile utilization | 53% on the routed tile | 52.9% routed (cells 7,804 um2, SRAMs 2,230 um2, core 18,961 um2), outline 19,561 um2 against at most 19,600 | route-tile-pes3-140, `make check-floorplan-tile-final` | 0c85a25 |
-| core clock, top, setup at SS | 909 ps | -57.6 ps routed and extracted (319 endpoints, every one from a stream input); the top's other paths met; a listed miss | route-top-sixth | 3335c80 |
-| hold, top | no violation | func +1.8 ps at FF, +26.3 ps at SS; shift -34.4 ps at FF at the `stream_clk` port, a listed miss | route-top-sixth | 3335c80 |
-| stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | sdc check passed; outputs met; inputs miss setup as above and meet hold | route-top-sixth | 3335c80 |
-| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 552.3 to 572.0 ps at SS (19.7 ps skew) and 338.5 to 351.6 ps at FF; core port registers 706.9 to 756.1 ps at SS (mean 731.3 ps); port skew 24.8 ps (limit 45.5 ps), clock slew 38.2 ps at TT (limit 60 ps) | route-top-sixth, `make clock-report-top` | 3335c80 |
+| core clock, top, setup at SS | 909 ps | -22.1 ps routed and extracted (80 endpoints, every one from `ifm_in_valid` into the ingress); the top's other paths met; a listed miss | route-top-eighth | 8d494f8 |
+| hold, top | no violation | func -1.1 ps at FF on one internal path (`u_sequencer` into `u_ingress_wgt`); shift -11.5 ps at SS, -6.3 ps at TT, -4.1 ps at FF at the stream inputs; the `stream_clk` port's shift hold passes; listed misses | route-top-eighth | 8d494f8 |
+| stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | sdc check passed; output setup met, output hold -2.7 ps at FF on 13 `ofm_out_data` outputs; `ifm_in_valid` misses setup as above; `wgt_in` and `ofm_out_ready` met | route-top-eighth | 8d494f8 |
+| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 603.1 to 611.1 ps at SS (8.0 ps skew) and 368.9 to 375.7 ps at FF; core port registers 755.6 to 801.9 ps at SS (mean 785.9 ps); clocks check passed (port skew, clock slew within 60 ps at TT) | route-top-eighth, `make clock-report-top` | 8d494f8 |
 | tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 40 of 196 windows drawn, and on 40 others with `--seed 2` | route-tile-pes3-140 | 0c85a25 |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations, routing check passed; lvs passed; drc passed on the 414 of 2,070 windows drawn, and on 414 others with `--seed 2` | route-top-sixth | 3335c80 |
-| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile (7,368 flops), 10 at the top (8 through the tiles, 2,269 flops in the top's own two); shift simulation through both routed levels passed and failed on a broken copy | route-top-sixth, `make scan-shift-tile scan-shift-top` | 3335c80 |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations, routing check passed; lvs passed; drc passed on the 414 of 2,070 windows drawn | route-top-eighth | 8d494f8 |
+| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile (7,368 flops), 10 at the top (8 through the tiles, 2,269 flops in the top's own two); shift simulation through both routed levels passed and failed on a broken copy | route-top-eighth, `make scan-shift-tile scan-shift-top` | 8d494f8 |
 | MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | bench `+test=workload` | a71a4dc |
 | broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | `make whitebox` | ceb82a1 |
-| top aspect ratio and area | 2.3:1, at most 207,500 um2 | 689.724 x 299.88 um, 2.300:1, 206,834 um2 | route-top-sixth | 3335c80 |
-| channels between tiles | at most 12 um | 10.044 um | route-top-sixth | 3335c80 |
-| SLVT share | at most 32% | tile 11.0%, top 14.3%, whole die 11.1% (routed) | route-top-sixth, `make vt-share` | 3335c80 |
-| cells | about 206,000 | 496,705 routed (tile 59,764, top 18,593), a listed miss | route-top-sixth, `make vt-share` | miss, listed |
-| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS at 51.0 mW; top 2.025% VDD (a listed miss), 1.738% VSS, VDDPLL 0.475%, with the tiles' 408 mW counted | route-tile-pes3-140, route-top-sixth | 0c85a25, 3335c80 |
+| top aspect ratio and area | 2.3:1, at most 207,500 um2 | 689.724 x 299.88 um, 2.300:1, 206,834 um2 | route-top-eighth | 8d494f8 |
+| channels between tiles | at most 12 um | 10.044 um | route-top-eighth | 8d494f8 |
+| SLVT share | at most 32% | tile 11.0%, top 10.8%, whole die 11.0% (routed) | route-top-eighth, `make vt-share` | 8d494f8 |
+| cells | about 206,000 | 496,937 routed (tile 59,764, top 18,825), a listed miss | route-top-eighth, `make vt-share` | miss, listed |
+| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS at 51.0 mW; top 1.735% VDD, 1.373% VSS, VDDPLL 0.475%, with the tiles' 408 mW counted | route-tile-pes3-140, route-top-eighth, `make ir-report-tile ir-report-top` | 0c85a25, 8d494f8 |
 | idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.28% (9.779 of 185.16 mW) | route-top-sixth, `make idle-power-tile idle-power-top` | 0c85a25, 3335c80 |
-| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | route-tile-pes3-140, mutants-top | a71a4dc |
-| mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26) and 15 of 20, a listed miss; no port shows the five survivors (runs/mutants-top.rst) | route-tile-pes3-140, route-top-sixth, mutants-top | a71a4dc |
-| flat timing across both levels | setup and hold met | across the tile boundary setup +16 ps (top into a tile) and +38 ps (tile into the top) at SS, hold +2 ps and +38 ps at FF; inside the tiles +24 ps and +3 ps; the top's own paths miss as sign-off reads them (stream inputs' setup -58 ps at SS; shift hold -10 ps at FF on four paths, the `stream_clk` port among them), a listed miss | route-top-sixth, `make flat-timing` | 3335c80 |
+| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | route-tile-pes3-140, route-top-eighth | 821ef89, 8d494f8 |
+| mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26) and 15 of 20, a listed miss; no port shows the five survivors (runs/mutants-top.rst) | route-tile-pes3-140, route-top-eighth, mutants-top | 8d494f8 |
+| flat timing across both levels | setup and hold met | across the tile boundary setup +44 ps (top into a tile) and +49 ps (tile into the top) at SS, hold +3 ps and +51 ps at FF; inside the tiles +24 ps and +3 ps; the top's own paths miss as sign-off reads them in the functional mode (setup -22 ps at SS, hold -3 ps at FF), and in the shift mode by 26 ps more than sign-off at SS (-37 ps), since the flat run counts the inputs from the tiles' measured clock insertion; a listed miss | route-top-eighth, `make flat-timing` | 8d494f8 |
 
 The cell count is about twice the plan's. The flop scratchpads of the PE have the planned sizes and ports, but their
 two write and four read ports map to about 13,000 cells a PE in ASAP7. Three PEs a tile, the lowest count the
@@ -101,15 +103,16 @@ folder outside the checkout.
 
 ## Release 1.0
 
-Release 1.0 is the commit that brings this page. It holds the frozen RTL with its one later change, the constraints
+Release 1.0 is the commit that brings this page. It holds the frozen RTL with its three later changes, the constraints
 by mode, the flow and its ECO stages, the PLL views with their generator, the specification, integration notes and
-review table, and the records of the runs whose figures stand above: route-tile-pes3-140 (flow at commit 0c85a25)
-and route-top-sixth (flow at commit 3335c80). `make handoff` collects the views of both levels from that build, and
-`make check-views` loads them.
+review table, and the records of the runs whose figures stand above: route-tile-pes3-140 and route-top-eighth (tile
+flow at commit 821ef89, top at commit 8d494f8, both levels built from the committed files on a fresh machine).
+`make handoff` collects the views of both levels from that build, and `make check-views` loads them.
 
 It goes out with the top not signed off, and with every miss in `signoff/pending`. The release bars were run on
-the tile only, as `signoff run signoff/npu_tile.toml --release` on the build above: `SIGNOFF PASS npu_tile: 29
-passed`, its figures equal to the record. DRC ran at each level on the windows that the tool draws and again with
-`--seed 2` (tile 40 and 40 windows of 196; top 414 and 414 windows of 2,070). `make signoff RELEASE=1` from a clean clone, which
-rebuilds both levels (about six hours here), was not run for this release, and the top's whole run above, whose
-verdict is not PASS, fails the release bars as it stands.
+the tile only, as `signoff run signoff/npu_tile.toml --release` on the build of run route-tile-pes3-140: `SIGNOFF
+PASS npu_tile: 29 passed`, its figures equal to the record; the tile of run route-top-eighth gave the same figures
+in its whole run, and the release bars were not run on it again. DRC ran at each level on the windows that the tool
+draws (tile 40 and 40 more with `--seed 2` of 196 windows; top 414 of 2,070). `make signoff RELEASE=1` from a clean
+clone, which rebuilds both levels (about four hours here), was not run for this release, and the top's whole run
+above, whose verdict is not PASS, fails the release bars as it stands.
