@@ -141,15 +141,15 @@ power at sign-off, one tile                     51.02 mW                        
 power at sign-off, the whole block (eight       417.4 mW                              route-top-eighth
 tiles at 51.02 mW, the top's own cells, the
 PLL at 3 mW)
-all of the block under the workload             418.17 mW                             route-top-sixth,
+all of the block under the workload             417.99 mW                             route-top-eighth,
 (eight tiles)                                                                         ``make idle-power-top``
-standard cells under the workload, one tile     22.26 mW (SRAMs 33.61)                route-top-sixth,
+standard cells under the workload, one tile     22.26 mW (SRAMs 33.61)                route-top-eighth,
                                                                                       ``make idle-power-tile``
-standard cells under the workload, whole die    185.16 mW                             route-top-sixth,
+standard cells under the workload, whole die    184.98 mW                             route-top-eighth,
                                                                                       ``make idle-power-top``
-idle standard cells, one tile                   1.036 mW, 4.65% of load  15%          route-top-sixth,
+idle standard cells, one tile                   1.036 mW, 4.65% of load  15%          route-top-eighth,
                                                                                       ``make idle-power-tile``
-idle standard cells, whole die                  9.779 mW, 5.28% of load  15%          route-top-sixth,
+idle standard cells, whole die                  9.635 mW, 5.21% of load  15%          route-top-eighth,
                                                                                       ``make idle-power-top``
 =============================================== ======================== ============ ===============================
 
@@ -215,8 +215,8 @@ PLL model and generator      ``npu_pll/npu_pll.sv``,                      behavi
                                                                           64 reference cycles
 ============================ ============================================ ======================== ==================
 
-The tile's views come from run route-tile-pes3-140 (flow at commit 0c85a25) and the top's from run route-top-sixth
-(flow at commit 3335c80), each level's netlist and SPEF from the sign-off run of that record.
+The views come from the build of run route-top-eighth (tile flow at commit 821ef89, whose figures equal run
+route-tile-pes3-140's; top flow at commit 8d494f8), each level's netlist and SPEF from the sign-off run of that build.
 
 The PLL's views are written from its data sheet by their generator (``views/npu_pll_views.py``, run by hand) and kept
 in ``views/``, and ``make handoff`` copies them. We ran the generator again, and its output matched the kept files
@@ -230,7 +230,7 @@ LEFs, the top's abstract and Liberty and the PLL's LEF and Liberty. It links the
 RTL's port list and fails on a missing or unreadable file, a reader's error, a port count that differs from the RTL,
 a wrapper port without its pin, or a Liberty without arcs. ``make check-views-selftest`` shows it failing on nine
 broken copies of the views and on an RTL port line that the wrapper's writer can't parse. On the views of run
-route-top-sixth it gave the same lines at SS, TT and FF, here at SS:
+route-top-eighth it gave the same lines at SS, TT and FF, here at SS:
 
 .. code-block:: text
 

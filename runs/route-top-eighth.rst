@@ -164,6 +164,17 @@ tile's measured mean, written beside its views, is the next change. It was not b
 Project's checks
 ----------------
 
-On the routed databases: ``check-floorplan-tile-final``, ``check-floorplan-top-final``, ``vt-share``,
-``check-keepout-top``, ``clock-report-top``, ``scan-shift-tile``, ``ir-report-tile`` and ``ir-report-top`` passed.
-The results of the others are given in the README's table where they were run.
+On the routed databases, as ``make signoff`` runs them after the sign-off runs: ``check-floorplan-tile-final``,
+``check-floorplan-top-final``, ``vt-share`` (tile 11.0%, top 10.8%, die 11.0% of 496,937 cells), ``check-keepout-top``,
+``clock-report-top``, ``scan-shift-tile``, ``scan-shift-top`` (each fails on its broken copy), ``fourstate``,
+``idle-power-tile`` (4.65%), ``idle-power-top`` (die 5.21%, 9.635 of 184.98 mW), ``ir-report-tile`` and
+``ir-report-top`` (``VDD`` 10.93 mV, ``VSS`` 8.65 mV, ``VDDPLL`` 2.99 mV) passed. ``flat-timing`` failed, as above.
+Coverage ran inside both sign-off runs.
+
+``make handoff`` collected both levels' views from this build, and ``make check-views`` passed at SS, TT and FF
+(``VIEWS PASS npu_top``, 340 ports, 6 arcs).
+
+With the pending list rewritten from this run, ``signoff run ... --only slack,clocks,electrical,ir,levels -j 6``
+gave OPEN, PASS, PASS, PASS and PASS.
+
+Not done in this build: the release bars at either level, and ``make signoff RELEASE=1`` from a clean clone.

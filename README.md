@@ -43,7 +43,7 @@ whole die. Release 1.0 is described at the end of this page.
 | SLVT share | at most 32% | tile 11.0%, top 10.8%, whole die 11.0% (routed) | route-top-eighth, `make vt-share` | 8d494f8 |
 | cells | about 206,000 | 496,937 routed (tile 59,764, top 18,825), a listed miss | route-top-eighth, `make vt-share` | miss, listed |
 | static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS at 51.0 mW; top 1.735% VDD, 1.373% VSS, VDDPLL 0.475%, with the tiles' 408 mW counted | route-tile-pes3-140, route-top-eighth, `make ir-report-tile ir-report-top` | 0c85a25, 8d494f8 |
-| idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.28% (9.779 of 185.16 mW) | route-top-sixth, `make idle-power-tile idle-power-top` | 0c85a25, 3335c80 |
+| idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.21% (9.635 of 184.98 mW) | route-top-eighth, `make idle-power-tile idle-power-top` | 821ef89, 8d494f8 |
 | line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | route-tile-pes3-140, route-top-eighth | 821ef89, 8d494f8 |
 | mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26) and 15 of 20, a listed miss; no port shows the five survivors (runs/mutants-top.rst) | route-tile-pes3-140, route-top-eighth, mutants-top | 8d494f8 |
 | flat timing across both levels | setup and hold met | across the tile boundary setup +44 ps (top into a tile) and +49 ps (tile into the top) at SS, hold +3 ps and +51 ps at FF; inside the tiles +24 ps and +3 ps; the top's own paths miss as sign-off reads them in the functional mode (setup -22 ps at SS, hold -3 ps at FF), and in the shift mode by 26 ps more than sign-off at SS (-37 ps), since the flat run counts the inputs from the tiles' measured clock insertion; a listed miss | route-top-eighth, `make flat-timing` | 8d494f8 |
