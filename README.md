@@ -13,7 +13,8 @@ report. Both levels were built again from the committed files (run route-top-eig
 `SIGNOFF PASS npu_tile` with 28 checks passed, every recorded figure equal to run route-tile-pes3-140. The top (flow
 at commit 8d494f8) gave `SIGNOFF FAIL npu_top` with 26 checks passed: electrical, IR (`VDD` 1.735%), routing, LVS,
 DRC on the windows drawn, clocks (clock slew now within 60 ps at TT) and goals pass. With the pending list written
-from that run, `--only slack,clocks,electrical,ir,levels` gives the verdicts stated in the record. The misses that
+from that run, `--only slack,clocks,electrical,ir,levels` gives OPEN, PASS, PASS, PASS and PASS, and the
+mutants stand OPEN. The misses that
 remain are the top's own and stand in `signoff/pending` with their causes: setup -22.1 ps at SS on 80 paths from
 `ifm_in_valid` into the ingress slots, where the forwarded clock's branch and the stream registers' part at the clock
 root and OCV takes 79 ps of the window; hold at the stream inputs in the shift mode (-11.5 ps at SS), -2.7 ps at FF on
@@ -84,9 +85,9 @@ It runs `signoff lock`, the project's own check self-tests (floorplan, SLVT shar
 timing), the unit benches, the white-box broadcast and four-state reset simulations, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the tile through global placement with its floorplan and scan
 targets, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The simulations and the
-layout steps run in two lanes side by side; a fresh clone passed all 16 steps in 18 minutes on this machine at
-the default `THREADS=8` (commit 54b65fe), and a fresh clone of commit 221009d passed all 16 in 21 minutes at
-`THREADS=6` beside a DRC run of the top.
+layout steps run in two lanes side by side; a fresh clone of commit 79760c5 passed all 16 steps in 20 minutes on this
+machine at `THREADS=6`, beside a DRC run of the top and the tile's release run, with an empty environment but for
+`PATH` and `HOME`.
 
 `make signoff` builds both levels from a clean checkout to GDS (the routed tile and its views, then the top against
 them), runs the sign-off command on each and then the project's own checks, and fails if any of them failed;
