@@ -177,4 +177,12 @@ Coverage ran inside both sign-off runs.
 With the pending list rewritten from this run, ``signoff run ... --only slack,clocks,electrical,ir,levels -j 6``
 gave OPEN, PASS, PASS, PASS and PASS.
 
-Not done in this build: the release bars at either level, and ``make signoff RELEASE=1`` from a clean clone.
+``signoff run signoff/npu_top.toml ... -j 6 --only drc --seed 2`` drew another 414 windows of the top and passed in
+51 minutes, with 540,737 markers in the 20 rules that the tool does not judge. Together with the whole run, at most
+828 of the 2,070 windows have been checked; the rest of the die has not.
+
+``signoff run signoff/npu_tile.toml --release -j 3`` on the rebuilt tile: ``SIGNOFF PASS npu_tile: 29 passed``, its
+record check finding every figure equal to runs/signoff.csv.
+
+Not done in this build: the top's release run, which fails as long as any item is open, and ``make signoff
+RELEASE=1`` from a clean clone.

@@ -35,7 +35,7 @@ whole die. Release 1.0 is described at the end of this page.
 | stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | sdc check passed; output setup met, output hold -2.7 ps at FF on 13 `ofm_out_data` outputs; `ifm_in_valid` misses setup as above; `wgt_in` and `ofm_out_ready` met | route-top-eighth | 8d494f8 |
 | top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 603.1 to 611.1 ps at SS (8.0 ps skew) and 368.9 to 375.7 ps at FF; core port registers 755.6 to 801.9 ps at SS (mean 785.9 ps); clocks check passed (port skew, clock slew within 60 ps at TT) | route-top-eighth, `make clock-report-top` | 8d494f8 |
 | tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 40 of 196 windows drawn, and on 40 others with `--seed 2` | route-tile-pes3-140 | 0c85a25 |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations, routing check passed; lvs passed; drc passed on the 414 of 2,070 windows drawn | route-top-eighth | 8d494f8 |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations, routing check passed; lvs passed; drc passed on the 414 of 2,070 windows drawn, and on 414 others with `--seed 2` | route-top-eighth | 8d494f8 |
 | scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile (7,368 flops), 10 at the top (8 through the tiles, 2,269 flops in the top's own two); shift simulation through both routed levels passed and failed on a broken copy | route-top-eighth, `make scan-shift-tile scan-shift-top` | 8d494f8 |
 | MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | bench `+test=workload` | a71a4dc |
 | broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | `make whitebox` | ceb82a1 |
@@ -111,9 +111,9 @@ flow at commit 821ef89, top at commit 8d494f8, both levels built from the commit
 `make handoff` collects the views of both levels from that build, and `make check-views` loads them.
 
 It goes out with the top not signed off, and with every miss in `signoff/pending`. The release bars were run on
-the tile only, as `signoff run signoff/npu_tile.toml --release` on the build of run route-tile-pes3-140: `SIGNOFF
-PASS npu_tile: 29 passed`, its figures equal to the record; the tile of run route-top-eighth gave the same figures
-in its whole run, and the release bars were not run on it again. DRC ran at each level on the windows that the tool
-draws (tile 40 and 40 more with `--seed 2` of 196 windows; top 414 of 2,070). `make signoff RELEASE=1` from a clean
+the tile only, as `signoff run signoff/npu_tile.toml --release -j 3` on the tile of run route-top-eighth: `SIGNOFF
+PASS npu_tile: 29 passed`, its record check comparing its figures with runs/signoff.csv (20 of 20). DRC ran at each
+level on the windows that the tool draws, and again with `--seed 2` (tile 40 and 40 of 196 windows, on the build of
+run route-tile-pes3-140; top 414 and 414 of 2,070). `make signoff RELEASE=1` from a clean
 clone, which rebuilds both levels (about four hours here), was not run for this release, and the top's whole run
 above, whose verdict is not PASS, fails the release bars as it stands.
