@@ -87,6 +87,10 @@ Flow
 The route step put in 252 hold buffers, against 149 in the seventh build: the shortened stream paths need more delay
 at FF.
 
+The clock tree step's repeaters left the worst estimated register clock slew where it was (153.7 ps at SS before and
+after, a pin that the 80 um rule does not reach; which pin was not traced). The routed step's two repeaters, on the
+net of two far registers in the channel, are the ones that sign-off's clock slew check follows: it passed.
+
 Sign-off
 --------
 
