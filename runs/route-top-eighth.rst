@@ -88,8 +88,9 @@ The route step put in 252 hold buffers, against 149 in the seventh build: the sh
 at FF.
 
 The clock tree step's repeaters left the worst estimated register clock slew where it was (153.7 ps at SS before and
-after, a pin that the 80 um rule does not reach; which pin was not traced). The routed step's two repeaters, on the
-net of two far registers in the channel, are the ones that sign-off's clock slew check follows: it passed.
+after, a pin that the 80 um rule does not reach; which pin was not traced). The routed step put two repeaters on the
+net of two far registers in the channel, and sign-off's clock slew check then passed; which of the two changes it
+owes that to was not separated.
 
 Sign-off
 --------
