@@ -70,6 +70,8 @@ module npu_ingress
   logic [1:0] slot_count;
   logic [1:0] slot_count_next;
   logic pop;
+  logic write_first;
+  logic write_second;
 
   logic use_config;
   logic candidate;
@@ -233,19 +235,25 @@ module npu_ingress
     end
   end
 
+  // The port word is written into the slot that is free at the end of the cycle whether it is accepted or not, and
+  // only the count takes the accept, so that the late accept from the port drives no slot register's enable (run
+  // route-top-eighth: 75 of the 80 setup misses at SS, from ifm_in_valid, ended at the slot registers). A word that
+  // is not accepted lies in a slot that the count leaves out, and the next write or the next word overwrites it.
+  assign write_first = (slot_count == 2'd0) | ((slot_count == 2'd1) & pop);
+  assign write_second = (slot_count == 2'd1) & ~pop;
+
   always_ff @(posedge clk) begin
     if (pop) begin
       slot_data[0] <= slot_data[1];
       slot_tag[0] <= slot_tag[1];
     end
-    if (push) begin
-      if (slot_count == 2'd0 || (slot_count == 2'd1 && pop)) begin
-        slot_data[0] <= in_data;
-        slot_tag[0] <= push_tag;
-      end else begin
-        slot_data[1] <= in_data;
-        slot_tag[1] <= push_tag;
-      end
+    if (write_first) begin
+      slot_data[0] <= in_data;
+      slot_tag[0] <= push_tag;
+    end
+    if (write_second) begin
+      slot_data[1] <= in_data;
+      slot_tag[1] <= push_tag;
     end
   end
 

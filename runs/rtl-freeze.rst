@@ -31,6 +31,11 @@ synthesis (``keep``)                             route-top-seventh); with that c
 the queue's write pointer, which moves only for  ``ofm_out_ready``, which reached the 192 queue registers' enables
 a word not taken into the port register          through the bypass term; the slot written is always free, as in
                                                  ``npu_flit_fifo`` (run route-top-seventh)
+``npu_ingress``: the port word written every     top sign-off: setup -22.1 ps at SS on 80 endpoints, all from
+cycle into the slot that is free at the end of   ``ifm_in_valid``; 75 of them were the slot registers, whose enables
+the cycle; only the slot count takes the accept  the accept reached through three gates and 334 ps of data path (run
+                                                 route-top-eighth). A word that is not accepted lies in a slot that
+                                                 the count leaves out
 ================================================ =====================================================================
 
 The top bench (10 runs, 12 since the reset and PLL runs of review rows V5 and V6) and the tile bench pass after each
