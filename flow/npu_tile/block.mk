@@ -20,7 +20,7 @@ TILE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 TILE_LIB := $(sort $(wildcard flow/lib/*.tcl))
 TILE_SDC := constraints/npu_tile.func.sdc
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-gds tile-final tile-views tile-report tile-early tile-image FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-gds tile-final tile-views tile-insertion tile-report tile-early tile-image FORCE
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_BUILD)/placed.odb
@@ -138,6 +138,26 @@ $(TILE_BUILD)/views/routed/npu_tile.lef: $(TILE_BUILD)/final.odb $(TILE_VIEW_INP
 	cp $(foreach corner,slow typ fast,$(TILE_VIEWS_RESULTS)/npu_tile_$(corner).lib) $(@D)/
 	for corner in slow typ fast; do python3 flow/npu_tile/view_limits.py $(@D)/npu_tile_$$corner.lib; done
 	cp $(TILE_VIEWS_RESULTS)/npu_tile.lef $@
+
+# The routed tile's register clock insertion at each corner, one corner a session, with the views' clock
+# slews (clock_insertion.tcl). The top balances its registers to the slow corner's mean.
+TILE_INSERTION := $(TILE_BUILD)/views/routed/npu_tile_insertion.txt
+tile-insertion: $(TILE_INSERTION)
+
+$(TILE_INSERTION): $(TILE_BUILD)/views/routed/npu_tile.lef flow/npu_tile/clock_insertion.tcl
+	mkdir -p $(TILE_VIEWS_RESULTS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS_RESULTS)/
+	cp $(TILE_SDC) $(TILE_VIEWS_RESULTS)/6_final.sdc
+	set -e; for corner in slow typ fast; do \
+	  if [ $$corner = slow ]; then slews='$(TILE_VIEW_SLEWS_slow)'; elif [ $$corner = fast ]; then slews='$(TILE_VIEW_SLEWS_fast)'; \
+	  else slews='$(TILE_VIEW_SLEWS_typ)'; fi; \
+	  env $$slews TILE_INSERTION_OUT=$(abspath $@).$$corner $(TILE_VIEWS_ORFS) CORNERS=$$corner \
+	    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run RUN_SCRIPT=$(abspath flow/npu_tile/clock_insertion.tcl) \
+	    RUN_LOG_NAME_STEM=clock_insertion_$$corner; \
+	done
+	cat $(abspath $@).slow $(abspath $@).typ $(abspath $@).fast > $@.new
+	rm $(abspath $@).slow $(abspath $@).typ $(abspath $@).fast
+	mv $@.new $@
 
 # REPORTS, EARLY SIGN-OFF AND PICTURE
 TILE_REPORT_STAGE ?= 3_place

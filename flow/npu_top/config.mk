@@ -12,6 +12,8 @@ export TILE_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/npu_tile/views
 export TILE_LEF ?= $(TILE_ABSTRACT_DIR)/npu_tile.lef
 export TILE_LIB_SLOW ?= $(TILE_ABSTRACT_DIR)/npu_tile_slow.lib
 export TILE_LIB_FAST ?= $(TILE_ABSTRACT_DIR)/npu_tile_fast.lib
+# The routed tile's register clock insertion, to which the clock tree balances the top's registers.
+export TILE_INSERTION ?= $(TILE_ABSTRACT_DIR)/npu_tile_insertion.txt
 export PLL_LEF = $(PROJECT_ROOT)/views/npu_pll.lef
 export PLL_LIB_SLOW = $(PROJECT_ROOT)/views/npu_pll_ss.lib
 export PLL_LIB_FAST = $(PROJECT_ROOT)/views/npu_pll_ff.lib

@@ -196,26 +196,24 @@ undo_tap_clones
 estimate_parasitics -placement
 
 # TILE TARGET
-# The tiles' registers are clocked at the tile pin plus the tile's own insertion, midway between the
-# shortest and the longest clock path that the tile's slow view states.
-set view [open $::env(TILE_LIB_SLOW)]
+# The tiles' registers are clocked at the tile pin plus the routed tile's mean register insertion at SS,
+# measured on its extracted wires (clock_insertion.tcl). The tile views give only the shortest and the
+# longest clock path, whose midpoint (192.6 ps in the routed tile's slow view) lies 4.6 ps after
+# the registers' mean (188.0 ps), so that a top balanced to the midpoint clocked its registers after the
+# tiles' on average.
+set insertion_file $::env(TILE_INSERTION)
+set view [open $insertion_file]
 set text [read $view]
 close $view
-set insertion {}
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-  set at [string first "timing_type : $kind;" $text]
-  if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\) *\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "cts_after: no $kind in $::env(TILE_LIB_SLOW)"
-  }
-  lappend insertion $value
+if {![regexp -line {^slow\s+(\d+)\s+([0-9.]+)\s} $text -> tile_registers tile_insertion]} {
+  error "cts_after: no slow corner in $insertion_file"
 }
-set tile_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
 set tile_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "npu_tile"} { lappend tile_pins [$inst findITerm clk] }
 }
 set target [expr {[mean_arrival $tile_pins clk_core slow] + $tile_insertion}]
-utl::report "cts_after: tile pins at [format %.1f [mean_arrival $tile_pins clk_core slow]] ps, tile insertion [format %.1f $tile_insertion] ps, target [format %.1f $target] ps at SS"
+utl::report "cts_after: tile pins at [format %.1f [mean_arrival $tile_pins clk_core slow]] ps, tile insertion [format %.1f $tile_insertion] ps (mean of $tile_registers registers), target [format %.1f $target] ps at SS"
 
 # BALANCE
 # Each register tap is delayed by a chain of buffers at its root until its registers' mean arrival
