@@ -25,15 +25,16 @@ set_load 10 [all_outputs]
 # Every synchronous port is held to half the scan period either way, from the mean arrival of the
 # scan clock at the registers. The forwarded clocks carry the scan clock in test mode.
 set scan_outside [at_mean_arrival clk_scan]
+set shift_port_budget 5000
 set synchronous_inputs [get_ports {ifm_in_data* ifm_in_valid wgt_in_data* wgt_in_valid ofm_out_ready s_axi_awaddr* s_axi_awvalid s_axi_wdata*
                                    s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid
                                    s_axi_rready scan_in*}]
 set synchronous_outputs [get_ports {ifm_in_ready wgt_in_ready ofm_out_data* ofm_out_valid s_axi_awready
                                     s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata*
                                     s_axi_rresp* s_axi_rvalid irq scan_out*}]
-set_input_delay {*}$scan_outside -max 5000 $synchronous_inputs
+set_input_delay {*}$scan_outside -max $shift_port_budget $synchronous_inputs
 set_input_delay {*}$scan_outside -min 0 $synchronous_inputs
-set_output_delay {*}$scan_outside -max 5000 $synchronous_outputs
+set_output_delay {*}$scan_outside -max $shift_port_budget $synchronous_outputs
 set_output_delay {*}$scan_outside -min 0 $synchronous_outputs
 
 # Each edge of both forwarded clocks is judged against the clock edge that launches it.

@@ -72,16 +72,16 @@ top-early: $(BUILD)/npu_top/synth.v
 # The whole top from synthesis to GDS, with the tile's GDS merged in. Synthesis, floorplan and placement
 # read the tile's views written from its clock tree database, so that they can run while the tile routes;
 # the abstract is the same as the routed tile's. The clock tree, routing and finishing read the routed
-# tile's views, since the top's registers are balanced to the tile's insertion that they state. Between
+# tile's views, since the top's registers are balanced to the routed tile's measured register insertion. Between
 # the clock tree and routing, a timing ECO in each mode and at each corner repairs what the flow's
 # functional repair does not see (cts_eco.tcl); after routing, a second one first balances the core and AXI
 # taps, the lock synchronizer and the stream_clk port buffer to the stream registers' extracted clock and
 # routes the top again, then repairs setup and hold on the extracted wires in the functional mode, routes
 # the nets that it changed globally, and routes the top again in detail along the kept global routes; a
-# last step repairs hold at the forwarded clocks' ports with SS in view (route_eco.tcl). Each part runs at a
-# fixed thread count,
-# so that it repeats exactly. A last ECO renames any net that shares a port's
-# name and connects held cells' supplies (final_eco.tcl), with no change of geometry. Placement runs again
+# further step repairs hold at the forwarded clocks' ports with SS in view, and a last one hold at the
+# stream inputs in the shift mode within each port's functional setup slack at SS (route_eco.tcl). Each
+# part runs at a fixed thread count, so that it repeats exactly. A last ECO renames any net that shares a
+# port's name and connects held cells' supplies (final_eco.tcl), with no change of geometry. Placement runs again
 # from synthesis when the content of its inputs changes (the tile's clock tree views, the top's RTL and
 # constraints, its flow scripts and settings), and everything from the clock tree on when that of its own
 # does (the routed tile's views and GDS, the scripts, settings and constraints).
@@ -99,9 +99,11 @@ TOP_FINAL_ORFS = $(TOP_FINAL_MAKE) NUM_CORES=$(TOP_FINAL_THREADS) TILE_ABSTRACT_
 TOP_ECO_SETUP_MARGIN := 30
 TOP_ECO_HOLD_MARGIN := 15
 # The timing ECO after routing (route_eco.tcl) works on extracted wires, so it repairs to small margins:
-# setup and hold at SS, then hold at FF with SS loaded beside it.
+# setup and hold at SS, then hold at FF with SS loaded beside it. The hold margin is 8 ps, since sign-off
+# read one functional path at FF 1.1 ps short that the ECO had read above its 5 ps margin (run
+# route-top-eighth); hold repair keeps the setup margin.
 TOP_ROUTE_ECO_SETUP_MARGIN := 5
-TOP_ROUTE_ECO_HOLD_MARGIN := 5
+TOP_ROUTE_ECO_HOLD_MARGIN := 8
 # The top's placement reads the tile's views from its clock tree database; the clock tree, routing and
 # finishing read the routed tile's views and GDS. Each part has its own stamp of input checksums.
 TOP_UNITS := $(foreach unit,npu_pkg npu_top npu_clock_root npu_clock_mux npu_clock_gate npu_sync npu_reset_ctrl \
@@ -110,7 +112,7 @@ TOP_SCRIPTS = $(sort $(wildcard flow/npu_top/*.tcl flow/lib/*.tcl)) flow/npu_top
   constraints/npu_top.func.sdc constraints/npu_top.shift.sdc views/npu_pll.lef views/npu_pll_ss.lib views/npu_pll_ff.lib
 TOP_PLACE_INPUTS = $(TOP_EARLY_VIEWS)/npu_tile.lef $(foreach corner,slow typ fast,$(TOP_EARLY_VIEWS)/npu_tile_$(corner).lib) \
   $(TOP_UNITS) $(TOP_SCRIPTS)
-TOP_FINAL_INPUTS = $(TOP_FINAL_VIEWS)/npu_tile.lef $(BUILD)/npu_tile/final.gds \
+TOP_FINAL_INPUTS = $(TOP_FINAL_VIEWS)/npu_tile.lef $(TOP_FINAL_VIEWS)/npu_tile_insertion.txt $(BUILD)/npu_tile/final.gds \
   $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/npu_tile_$(corner).lib) $(TOP_SCRIPTS)
 
 # The tile's views from its clock tree database, written as top-tile-abstract writes them.
@@ -127,7 +129,7 @@ $(TOP_WORK)/stamps/place.sha: $(TOP_EARLY_VIEWS)/npu_tile.lef FORCE
 	@sha256sum $(TOP_PLACE_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "npu_top: placement inputs changed"; fi
 
-$(TOP_WORK)/stamps/final.sha: $(TILE_BUILD)/views/routed/npu_tile.lef FORCE
+$(TOP_WORK)/stamps/final.sha: $(TILE_BUILD)/views/routed/npu_tile.lef $(TILE_BUILD)/views/routed/npu_tile_insertion.txt FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(TOP_FINAL_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "npu_top: sign-off build inputs changed"; fi
@@ -161,17 +163,17 @@ $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/s
 	cp $(TOP_FINAL_RESULTS)/4_cts_eco_func_slow.odb $(TOP_FINAL_RESULTS)/4_cts.odb
 	$(TOP_FINAL_ORFS) do-route
 	cp $(TOP_FINAL_RESULTS)/5_route.odb $(TOP_FINAL_RESULTS)/5_route_eco_in.odb
-	set -e; previous=5_route_eco_in; for step in clock:slow place:slow "route:slow fast" "ports:slow fast"; do \
-	  eco=$${step%:*}; corner=$${step#*:}; \
+	set -e; previous=5_route_eco_in; for step in clock:slow place:slow "route:slow fast" "ports:slow fast" "shift:slow fast"; do \
+	  eco=$${step%:*}; corner=$${step#*:}; mode=func; if [ $$eco = shift ]; then mode=shift; fi; \
 	  $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/route_eco.tcl) RUN_LOG_NAME_STEM=5_eco_$$eco \
 	    CORNERS="$$corner" ECO_STEP=$$eco ECO_IN=$$previous ECO_OUT=5_route_eco_$$eco \
-	    ECO_SDC=$(abspath constraints)/npu_top.func.sdc ECO_SETUP_MARGIN=$(TOP_ROUTE_ECO_SETUP_MARGIN) \
+	    ECO_SDC=$(abspath constraints)/npu_top.$$mode.sdc ECO_SETUP_MARGIN=$(TOP_ROUTE_ECO_SETUP_MARGIN) \
 	    ECO_HOLD_MARGIN=$(TOP_ROUTE_ECO_HOLD_MARGIN); \
 	  grep -q "^route_eco $$eco $$corner: done" $(TOP_WORK)/logs/asap7/npu_top/final/5_eco_$$eco.log; \
 	  previous=5_route_eco_$$eco; \
 	done
 	cp $(TOP_FINAL_RESULTS)/5_2_route.odb $(TOP_FINAL_RESULTS)/5_2_route_flow.odb
-	cp $(TOP_FINAL_RESULTS)/5_route_eco_ports.odb $(TOP_FINAL_RESULTS)/5_2_route.odb
+	cp $(TOP_FINAL_RESULTS)/5_route_eco_shift.odb $(TOP_FINAL_RESULTS)/5_2_route.odb
 	$(TOP_FINAL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FINAL_ORFS) do-finish do-gds
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/final_eco.tcl) RUN_LOG_NAME_STEM=6_eco

@@ -33,59 +33,11 @@ proc report_slack {label} {
 
 # BEFORE
 estimate
-# In the shift mode, test_mode holds the clock gates' SE at 1, and OpenSTA then passes no rising edge
-# through them, so that the registers behind them (the AXI and array registers) go unclocked and drop out
-# of the mean clock arrival from which the ports count (38 ps later than sign-off's on the first routed
-# top, which clocks them). So the port's case analysis is replaced by the same value on each load of its
-# net behind the port and channel buffers, except the clock gates' SE pins, which are left free; it is
-# set before the SDC is read, and the SDC's own line for the port is left out of the copy that is read.
-proc test_mode_loads {} {
-  set block [ord::get_db_block]
-  set nets [list [[$block findBTerm test_mode] getNet]]
-  set loads {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } else {
-        lappend loads $iterm
-      }
-    }
-  }
-  return $loads
-}
+# The shift mode's test_mode is held at its loads, not at the port (shift_mode.tcl).
+source $::env(TOP_FLOW_DIR)/shift_mode.tcl
 set sdc $::env(ECO_SDC)
 if {$mode eq "shift"} {
-  set held 0
-  set freed 0
-  foreach iterm [test_mode_loads] {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"} {
-      incr freed
-    } else {
-      set_case_analysis 1 [get_pins $name]
-      incr held
-    }
-  }
-  utl::report "cts_eco shift $::env(CORNERS): test_mode held at $held loads, $freed clock gate SE pins left free"
-  if {$freed == 0} {
-    error "cts_eco: no clock gate found on test_mode"
-  }
-  set in [open $sdc]
-  set lines [split [read $in] "\n"]
-  close $in
-  set kept [lsearch -all -inline -not -exact $lines {set_case_analysis 1 [get_ports test_mode]}]
-  if {[llength $kept] != [llength $lines] - 1} {
-    error "cts_eco: the shift SDC has no single line 'set_case_analysis 1 \[get_ports test_mode\]'"
-  }
-  set sdc $::env(RESULTS_DIR)/$::env(ECO_OUT)_shift.sdc
-  set out [open $sdc w]
-  puts -nonewline $out [join $kept "\n"]
-  close $out
+  set sdc [shift_mode_sdc $sdc $::env(RESULTS_DIR)/$::env(ECO_OUT)_shift.sdc "cts_eco shift $::env(CORNERS)"]
 }
 set ::clock_tree_built 1
 read_sdc $sdc

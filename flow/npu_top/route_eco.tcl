@@ -3,12 +3,18 @@
 # the buffers that hold repair put in, then hold. The route step loads both corners, so that its hold repair
 # sees the setup cost at SS, and leaves the ports of the forwarded clocks out, since with both corners
 # loaded their latency mixes the corners (hold at the AXI ports read up to 390 ps short). The ports step
-# repairs those, with each port's delays counted from its port buffer. Each step tears only the wires that its changes leave wrong; the clock, route
-# and ports steps then route the top in detail along the global routes that every other net keeps.
+# repairs those, with each port's delays counted from its port buffer. The shift step then repairs hold at the
+# stream inputs in the shift mode, with the functional mode's setup slack at each port kept in view. Each step
+# tears only the wires that its changes leave wrong; the clock, route, ports and shift steps then route the top
+# in detail along the global routes that every other net keeps.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_FLOW_DIR)/grt_before.tcl
 
 set mode func
+if {$::env(ECO_STEP) eq "shift"} { set mode shift }
+# The stream inputs, whose setup slack at SS in the functional mode the ports step writes for the shift step.
+set stream_input_names {ifm_in_data* ifm_in_valid wgt_in_data* wgt_in_valid ofm_out_ready}
+set stream_slack_file $::env(RESULTS_DIR)/5_route_eco_stream_setup.txt
 # The design is loaded with an empty SDC. The SDC is read once the wires are extracted and the clock
 # tree is marked as built, so that its port delays count from the registers' mean clock arrival, as
 # sign-off counts them.
@@ -30,7 +36,7 @@ proc estimate {} {
 }
 
 proc report_slack {label} {
-  utl::report "route_eco func $::env(CORNERS) $label: worst slack, setup then hold"
+  utl::report "route_eco $::mode $::env(CORNERS) $label: worst slack, setup then hold"
   foreach corner $::env(CORNERS) {
     report_checks -path_delay max -scenes $corner -format slack_only
     report_checks -path_delay min -scenes $corner -format slack_only
@@ -42,6 +48,11 @@ proc report_slack {label} {
 # BEFORE
 estimate
 set sdc $::env(ECO_SDC)
+# The shift mode's test_mode is held at its loads, not at the port (shift_mode.tcl).
+source $::env(TOP_FLOW_DIR)/shift_mode.tcl
+if {$mode eq "shift"} {
+  set sdc [shift_mode_sdc $sdc $::env(RESULTS_DIR)/$::env(ECO_OUT)_shift.sdc "route_eco shift $::env(CORNERS)"]
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -70,13 +81,15 @@ if {$::env(ECO_STEP) eq "route"} {
 if {$::env(ECO_STEP) eq "ports"} {
   set internal [concat [all_registers] [get_cells -filter "ref_name == npu_tile" *]]
   set_false_path -hold -from $internal -to $internal
-  foreach {port clock forwarded inputs outputs budget_in budget_out} [list \
-      stream_clk clk_core clk_core_fwd {ifm_in_data* ifm_in_valid wgt_in_data* wgt_in_valid ofm_out_ready} \
-      {ifm_in_ready wgt_in_ready ofm_out_data* ofm_out_valid} 455 410 \
+  # The stream outputs' hold is repaired to 10 ps more than the margin: counted from the port buffer, this step read
+  # the ofm_out_data outputs above its 5 ps margin, and sign-off read them at -2.7 ps at FF (run route-top-eighth).
+  foreach {port clock forwarded inputs outputs budget_in budget_out hold_out} [list \
+      stream_clk clk_core clk_core_fwd $stream_input_names \
+      {ifm_in_ready wgt_in_ready ofm_out_data* ofm_out_valid} 455 410 10 \
       s_axi_aclk clk_axi clk_axi_fwd {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready
                                        s_axi_araddr* s_axi_arvalid s_axi_rready} \
       {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq} \
-      730 730] {
+      730 730 0] {
     set driver [[[ord::get_db_block] findBTerm $port] getNet]
     set driver [$driver getFirstOutput]
     if {$driver eq "NULL"} { error "route_eco: port $port has no driver" }
@@ -86,8 +99,50 @@ if {$::env(ECO_STEP) eq "ports"} {
     set_input_delay -clock $clock -reference_pin $reference -max $budget_in [get_ports $inputs]
     set_input_delay -clock $clock -reference_pin $reference -min 0 -add_delay [get_ports $inputs]
     set_output_delay -clock $clock -reference_pin $reference -max $budget_out [get_ports $outputs]
-    set_output_delay -clock $clock -reference_pin $reference -min 0 -add_delay [get_ports $outputs]
+    set_output_delay -clock $clock -reference_pin $reference -min [expr {-$hold_out}] -add_delay [get_ports $outputs]
   }
+}
+
+# SHIFT-MODE HOLD AT THE STREAM INPUTS
+# In the shift mode the stream inputs count from the scan clock's mean register arrival, with OCV on both clock
+# paths and no common path given back, and they missed hold by up to 11.5 ps at SS, 6.3 at TT and 4.1 at FF,
+# which the functional repair does not see (run route-top-eighth). The hold buffers that mend them lie on
+# paths that are tight in the functional mode at SS, so each port's maximum input delay is raised until its
+# setup slack in this mode equals the functional one that the ports step wrote, and the repair, which keeps
+# setup slack above its margin, then spends no more than that. Only these paths are repaired here.
+if {$::env(ECO_STEP) eq "shift"} {
+  if {![file readable $stream_slack_file]} { error "route_eco shift: no functional setup slacks in $stream_slack_file" }
+  set functional [dict create]
+  set in [open $stream_slack_file]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> name slack]} {
+      dict set functional $name $slack
+    } elseif {[string trim $line] ne "" && ![string match "#*" $line]} {
+      error "route_eco shift: unparsed line '$line' in $stream_slack_file"
+    }
+  }
+  close $in
+  set stream_inputs [get_ports $stream_input_names]
+  set others {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact $stream_inputs $port] < 0} { lappend others $port }
+  }
+  set internal [concat [all_registers] [get_cells -filter "ref_name == npu_tile" *]]
+  set_false_path -hold -from $internal
+  set_false_path -hold -from $others
+  set_false_path -hold -to [all_outputs]
+  set raised 0
+  foreach port $stream_inputs {
+    set name [get_full_name $port]
+    if {![dict exists $functional $name]} { error "route_eco shift: no functional setup slack for $name" }
+    set paths [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1]
+    if {[llength $paths] == 0} { error "route_eco shift: no setup path from $name" }
+    set slack [get_property [lindex $paths 0] slack]
+    set delay [expr {$::shift_port_budget + $slack - [dict get $functional $name]}]
+    set_input_delay {*}$::scan_outside -max $delay $port
+    incr raised
+  }
+  utl::report "route_eco shift: maximum input delay of $raised stream inputs set to their functional setup slack at SS"
 }
 report_slack before
 
@@ -98,8 +153,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set step $::env(ECO_STEP)
-if {!($step in {place clock} && $::env(CORNERS) eq "slow") && !($step in {route ports} && $::env(CORNERS) eq "slow fast")} {
-  error "route_eco: step '$step' at '$::env(CORNERS)'; place and clock run at slow, route and ports at slow and fast"
+if {!($step in {place clock} && $::env(CORNERS) eq "slow") && !($step in {route ports shift} && $::env(CORNERS) eq "slow fast")} {
+  error "route_eco: step '$step' at '$::env(CORNERS)'; place and clock run at slow, route, ports and shift at slow and fast"
 }
 remove_fillers
 
@@ -156,8 +211,10 @@ if {$step eq "place"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -skip_buffering \
     -verbose
 }
-if {$step in {place route ports}} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+# Hold repair keeps setup slack above the setup margin, so that no hold buffer makes a setup miss.
+if {$step in {place route ports shift}} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 10 \
+    -verbose
 }
 
 # CLOCK TAPS
@@ -522,4 +579,16 @@ if {![design_is_routed]} {
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 estimate
 report_slack "after, detailed route"
+# The ports step writes the stream inputs' functional setup slack at SS for the shift step.
+if {$step eq "ports"} {
+  set out [open $stream_slack_file.new w]
+  puts $out "# route_eco.tcl, ports step: worst setup slack at SS from each stream input in the functional mode, ps"
+  foreach port [get_ports $stream_input_names] {
+    set paths [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1]
+    if {[llength $paths] == 0} { error "route_eco ports: no setup path from [get_full_name $port]" }
+    puts $out "[get_full_name $port] [format %.2f [get_property [lindex $paths 0] slack]]"
+  }
+  close $out
+  file rename -force $stream_slack_file.new $stream_slack_file
+}
 utl::report "route_eco $step $::env(CORNERS): done"
