@@ -166,16 +166,17 @@ mark annotation
 # budgets from the propagated clocks.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-quietly "SDC $sdc" read_sdc [require_file $sdc]
-set_propagated_clock [all_clocks]
 
 # TEST MODE AT THE CLOCK GATES
 # In shift mode the SDC holds test_mode at 1, which reaches the clock gates' SE pins, and OpenSTA then
 # disables the gates' CLK to GCLK arc: everything behind the array gate, the tiles included, would go
-# untimed. The constant is moved from the port to every pin it reaches through buffers and inverters,
-# except those SE pins, which the gate passes the clock for at either value.
+# untimed. The constant is set instead on every pin it reaches through buffers and inverters, except
+# those SE pins, which the gate passes the clock for at either value, and the SDC is read without its
+# own line for the port. This is done before the SDC is read, since the SDC takes its port reference
+# from the registers' mean clock arrival then: read with the port held, the registers behind the gates
+# dropped out of that mean, and the reference was an ungated reset register 44 ps before the mean of
+# all registers (run route-top-eighth, shift mode at SS).
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
   # the port's net has the port's name (get_nets takes no port)
   set frontier [list [list [get_nets test_mode] 1]]
   set held 0
@@ -197,11 +198,67 @@ if {$mode eq "shift"} {
     }
   }
   puts "test_mode held at $held pins beside the clock gates' SE"
+  set file [open [require_file $sdc]]
+  set lines [split [read $file] \n]
+  close $file
+  set kept [lsearch -all -inline -not -exact $lines {set_case_analysis 1 [get_ports test_mode]}]
+  if {[llength $kept] != [llength $lines] - 1} { stop "$sdc has no single line 'set_case_analysis 1 \[get_ports test_mode\]'" }
+  set sdc $out/shift_without_test_mode.sdc
+  set file [open $sdc w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+}
+# PORT REFERENCE
+# The top's SDC counts its port budgets from the register nearest its registers' mean clock arrival
+# (at_mean_arrival). In the top's own sign-off the tiles are blocks, so that mean is over the top's
+# registers alone; flat, it would take in the tiles' 58,944 registers too, and the reference moved 13 ps
+# later at SS in the shift mode (run route-top-eighth). The flat run reads a copy of the SDC in which the
+# reference is found among the top's registers only, as sign-off finds it.
+proc flat_top_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} { stop "flat_top_mean_arrival: $clock reaches no register" }
+  set times {}
+  dict for {pin corners} $pins {
+    if {[owner [sta::get_full_name $pin]] ne "top"} continue
+    dict for {corner time} $corners { dict lappend times $corner $time }
+  }
+  if {![dict size $times]} { stop "flat_top_mean_arrival: $name reaches no register of the top" }
+  set means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set ranked {}
+  dict for {pin corners} $pins {
+    if {[owner [sta::get_full_name $pin]] ne "top"} continue
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} { stop "flat_top_mean_arrival: $name reaches every register of the top inverted" }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set ::clock_arrival::chosen($name,$label) $pin
+  return [list -clock $name -reference_pin $pin]
+}
+set file [open [require_file $sdc]]
+set text [read $file]
+close $file
+set references [regsub -all {\[at_mean_arrival } $text {[flat_top_mean_arrival } text]
+set sdc_copy $out/[file rootname [file tail $sdc]]_top_reference.sdc
+set file [open $sdc_copy w]
+puts -nonewline $file $text
+close $file
+puts "port references: $references in $sdc_copy"
+quietly "SDC $sdc" read_sdc $sdc_copy
+set_propagated_clock [all_clocks]
+foreach name [lsort [array names ::clock_arrival::chosen]] { puts "port reference $name" }
+if {$mode eq "shift"} {
   # The port then drives the gates' SE pins, which need a clock to be timed: it is taken as launched by
   # the scan clock. So are the two resets, which the shift SDC bounds by a maximum delay alone, as the
   # functional SDC gives them their own clock at no delay; otherwise the synchronizers' first stages
   # read as unconstrained endpoints.
   set_input_delay -clock clk_scan 0 [get_ports {test_mode rst_n s_axi_aresetn}]
+  # test_mode stands at 1 for the whole of this mode, which the SDC states by case analysis, so sign-off
+  # times no path from it; it gets a clock here only so that the gates' SE pins are constrained, and no hold.
+  set_false_path -hold -from [get_ports test_mode]
 }
 
 # The kit's SRAM views are typical only, so their delays carry 10% either way, as in the tile's

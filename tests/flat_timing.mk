@@ -54,7 +54,9 @@ flat_args_unconstrained := --sdc $(FLAT_CASES)/toy_top_open.sdc
 flat_expect_unconstrained := ^FAIL 1 unconstrained endpoints
 flat_args_gate_stopped := --sdc $(FLAT_CASES)/toy_top_shift.sdc
 flat_expect_gate_stopped := ^FAIL [0-9]* unconstrained endpoints, 4 of them in tiles
-FLAT_PASSING := good estimate
+flat_args_top_reference := --sdc $(FLAT_CASES)/toy_top_reference.sdc
+flat_expect_top_reference := ^port reference clk,\(input\|output\)_stage
+FLAT_PASSING := good estimate top_reference
 FLAT_FAILING := miss tile_cut tile_port_cut top_cut estimate_tile_cut top_missing spef_renamed unlinked sdc_error \
   unconstrained gate_stopped
 

@@ -123,6 +123,12 @@ def main():
         "toy_top_renamed.v": verilog("toy_top", TOP_PORTS, TOP_INSTANCES).replace("toy_tile u_tile_b", "toy_tail u_tile_b"),
         "toy_top_bad.sdc": CONSTRAINTS.read_text() + "set_false_path -hold -from [get_ports data_inn]\n",
         "toy_top_shift.sdc": CONSTRAINTS.read_text() + "set_case_analysis 1 [get_ports test_mode]\n",
+        # the output counted from the register nearest the mean clock arrival, which must be one of the top's
+        "toy_top_reference.sdc": "".join(line for line in CONSTRAINTS.read_text().splitlines(keepends=True)
+                                         if "set_output_delay" not in line)
+        + "source /opt/signoff/sdc.tcl\nset outside [at_mean_arrival clk]\n"
+        + "set_output_delay {*}$outside -max 100 [get_ports data_out]\n"
+        + "set_output_delay {*}$outside -min 0 [get_ports data_out]\n",
         "toy_top_open.sdc": "".join(line for line in CONSTRAINTS.read_text().splitlines(keepends=True)
                                     if "set_output_delay" not in line),
     }
