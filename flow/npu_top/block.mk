@@ -79,7 +79,8 @@ top-early: $(BUILD)/npu_top/synth.v
 # routes the top again, then repairs setup and hold on the extracted wires in the functional mode, routes
 # the nets that it changed globally, and routes the top again in detail along the kept global routes; a
 # further step repairs hold at the forwarded clocks' ports with SS in view, and a last one hold at the
-# stream inputs in the shift mode within each port's functional setup slack at SS (route_eco.tcl). Each
+# stream inputs in the shift mode within each port's functional setup slack at SS, and a final one slew at
+# every corner, setup by sizing and hold with the ports' model of the ports step (route_eco.tcl). Each
 # part runs at a fixed thread count, so that it repeats exactly. A last ECO renames any net that shares a
 # port's name and connects held cells' supplies (final_eco.tcl), with no change of geometry. Placement runs again
 # from synthesis when the content of its inputs changes (the tile's clock tree views, the top's RTL and
@@ -163,7 +164,7 @@ $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/s
 	cp $(TOP_FINAL_RESULTS)/4_cts_eco_func_slow.odb $(TOP_FINAL_RESULTS)/4_cts.odb
 	$(TOP_FINAL_ORFS) do-route
 	cp $(TOP_FINAL_RESULTS)/5_route.odb $(TOP_FINAL_RESULTS)/5_route_eco_in.odb
-	set -e; previous=5_route_eco_in; for step in clock:slow place:slow "route:slow fast" "ports:slow fast" "shift:slow fast"; do \
+	set -e; previous=5_route_eco_in; for step in clock:slow place:slow "route:slow fast" "ports:slow fast" "shift:slow fast" "final:slow fast"; do \
 	  eco=$${step%:*}; corner=$${step#*:}; mode=func; if [ $$eco = shift ]; then mode=shift; fi; \
 	  $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/route_eco.tcl) RUN_LOG_NAME_STEM=5_eco_$$eco \
 	    CORNERS="$$corner" ECO_STEP=$$eco ECO_IN=$$previous ECO_OUT=5_route_eco_$$eco \
@@ -173,7 +174,7 @@ $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/s
 	  previous=5_route_eco_$$eco; \
 	done
 	cp $(TOP_FINAL_RESULTS)/5_2_route.odb $(TOP_FINAL_RESULTS)/5_2_route_flow.odb
-	cp $(TOP_FINAL_RESULTS)/5_route_eco_shift.odb $(TOP_FINAL_RESULTS)/5_2_route.odb
+	cp $(TOP_FINAL_RESULTS)/5_route_eco_final.odb $(TOP_FINAL_RESULTS)/5_2_route.odb
 	$(TOP_FINAL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FINAL_ORFS) do-finish do-gds
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/final_eco.tcl) RUN_LOG_NAME_STEM=6_eco

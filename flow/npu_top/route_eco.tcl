@@ -78,9 +78,13 @@ if {$::env(ECO_STEP) eq "route"} {
 # buffers on ofm_out_ready cost 62 ps of setup at SS. Both corners are therefore loaded, so that the repair
 # sees the setup cost. With both loaded a generated clock takes the slow latency at FF too, so the port
 # delays count here from each forwarded clock's port buffer, whose arrival OpenSTA takes at each corner.
-if {$::env(ECO_STEP) eq "ports"} {
-  set internal [concat [all_registers] [get_cells -filter "ref_name == npu_tile" *]]
-  set_false_path -hold -from $internal -to $internal
+# The final step repairs what sign-off still found after the shift step, with the same port model, and
+# repairs hold everywhere.
+if {$::env(ECO_STEP) in {ports final}} {
+  if {$::env(ECO_STEP) eq "ports"} {
+    set internal [concat [all_registers] [get_cells -filter "ref_name == npu_tile" *]]
+    set_false_path -hold -from $internal -to $internal
+  }
   # The stream outputs' hold is repaired to 10 ps more than the margin: counted from the port buffer, this step read
   # the ofm_out_data outputs above its 5 ps margin, and sign-off read them at -2.7 ps at FF (run route-top-eighth).
   foreach {port clock forwarded inputs outputs budget_in budget_out hold_out} [list \
@@ -146,29 +150,20 @@ if {$::env(ECO_STEP) eq "shift"} {
 }
 report_slack before
 
-# REPAIR
-# Cells as they stand, so that the placement of those that the repair leaves alone is kept.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set step $::env(ECO_STEP)
-if {!($step in {place clock} && $::env(CORNERS) eq "slow") && !($step in {route ports shift} && $::env(CORNERS) eq "slow fast")} {
-  error "route_eco: step '$step' at '$::env(CORNERS)'; place and clock run at slow, route, ports and shift at slow and fast"
-}
-remove_fillers
-
-# The loaded routes register a router callback, which crashes on the first resized cell (GlobalRouter::
-# addDirtyNet) unless an incremental route is open.
-global_route -start_incremental
-if {$step eq "place"} {
-  # SLEW
-  # Drivers of pins over their slew limit are sized up in place: the channel repeaters of the scan returns
-  # and a few link inputs missed by up to 20% (run route-top-fifth).
+# SLEW
+# Drivers of pins over their slew limit at a loaded corner are sized up in place: the channel repeaters of
+# the scan returns and a few link inputs missed by up to 20% (run route-top-fifth). A driver that is already
+# the largest buffer gets a second one of its kind (final step only): a repeater at the loads' centroid for all
+# of them where that lies over 20 um away, else one for the eastern half: a BUFx16f with 82 loads left 18 of them
+# up to 14 ps over the 320 ps limit at FF in the ninth build. Returns the number of cells sized or added.
+proc repair_slew {label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   sta::redirect_string_begin
   report_check_types -max_slew -violators -no_line_splits
   set text [sta::redirect_string_end]
   set sized 0
+  set split_nets {}
   foreach line [split $text \n] {
     if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} { continue }
     set pin [sta::find_pin $name]
@@ -192,7 +187,53 @@ if {$step eq "place"} {
         }
       }
       if {$bigger eq "" || $bigger eq "NULL"} {
-        utl::report "route_eco place: no larger cell than $master for [$inst getName]"
+        set output [$inst findITerm Y]
+        if {$label ne "final" || ![string match BUF* $master] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+          utl::report "route_eco $label: no larger cell than $master for [$inst getName]"
+          continue
+        }
+        set net [$output getNet]
+        if {[lsearch -exact $split_nets [$net getName]] >= 0} { continue }
+        lappend split_nets [$net getName]
+        lassign [$inst getLocation] driver_x driver_y
+        set loads {}
+        set x 0.0
+        set y 0.0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} { continue }
+          lappend loads $iterm
+          lassign [[$iterm getInst] getLocation] load_x load_y
+          set x [expr {$x + $load_x}]
+          set y [expr {$y + $load_y}]
+        }
+        set x [expr {$x / [llength $loads]}]
+        set y [expr {$y / [llength $loads]}]
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        set index [llength $split_nets]
+        if {$distance > 20.0} {
+          # The loads lie together away from the driver: one repeater at their centroid takes them all, and
+          # the driver's net becomes one long wire to one input.
+          set moved $loads
+        } else {
+          # The loads lie around the driver: the half farther east goes to a second buffer at its centroid.
+          set sorted [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [[$iterm getInst] getLocation] 0] }]]
+          set moved [lmap entry [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $entry 0 }]
+          set x 0.0
+          set y 0.0
+          foreach iterm $moved {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set x [expr {$x + $load_x / double([llength $moved])}]
+            set y [expr {$y + $load_y / double([llength $moved])}]
+          }
+        }
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        insert_buffer -buffer_cell $master -net [$net getName] -location $location \
+          -load_pins [lmap iterm $moved { sta::find_pin [$iterm getName] }] \
+          -buffer_name slewsplit_$index -net_name slewnet_$index
+        # The pins moved to the new net are not judged again in this call.
+        foreach iterm $moved { lappend split_nets [[$iterm getNet] getName] }
+        utl::report "route_eco $label: [$net getName] of [$inst getName] ($master), [format %.1f $distance] um from its loads' centroid: [llength $moved] of [llength $loads] loads moved to a second $master at ([format %.1f [lindex $location 0]], [format %.1f [lindex $location 1]]) for $name"
+        incr sized
         continue
       }
       set held [$inst isDoNotTouch]
@@ -200,10 +241,30 @@ if {$step eq "place"} {
       $inst swapMaster $bigger
       $inst setDoNotTouch $held
       $inst setPlacementStatus PLACED
-      utl::report "route_eco place: [$inst getName] $master to [$bigger getName] for $name"
+      utl::report "route_eco $label: [$inst getName] $master to [$bigger getName] for $name"
       incr sized
     }
   }
+  return $sized
+}
+
+# REPAIR
+# Cells as they stand, so that the placement of those that the repair leaves alone is kept.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set step $::env(ECO_STEP)
+if {!($step in {place clock} && $::env(CORNERS) eq "slow") && !($step in {route ports shift final} && $::env(CORNERS) eq "slow fast")} {
+  error "route_eco: step '$step' at '$::env(CORNERS)'; place and clock run at slow, route, ports, shift and final at slow and fast"
+}
+remove_fillers
+
+# The loaded routes register a router callback, which crashes on the first resized cell (GlobalRouter::
+# addDirtyNet) unless an incremental route is open.
+global_route -start_incremental
+if {$step eq "place"} {
+  set sized [repair_slew place]
   utl::report "route_eco place: $sized drivers sized up for slew"
 
   # Rebuffering builds its trees from the open global routes and stops on a net whose route reaches only
@@ -211,8 +272,16 @@ if {$step eq "place"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -skip_buffering \
     -verbose
 }
+if {$step eq "final"} {
+  set sized [repair_slew final]
+  utl::report "route_eco final: $sized cells sized up or added for slew"
+  estimate
+  # Setup by sizing and pin swaps alone, as in the place step.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -skip_buffering \
+    -verbose
+}
 # Hold repair keeps setup slack above the setup margin, so that no hold buffer makes a setup miss.
-if {$step in {place route ports shift}} {
+if {$step in {place route ports shift final}} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 10 \
     -verbose
 }
