@@ -175,12 +175,11 @@ changes. Every row has the fix and the run that it names; V4's run still lists t
        the stream ports' 455 ps input and 410 ps output delays against it at the pin, hold included. The clock
        tree hangs the port's buffer on the branch of the core registers' tree whose arrival comes nearest the
        stream registers' mean, and the routed ECO moves it again on extracted wires before its hold repair.
-     - Sign-off at the top, run route-top-eighth: the sdc check passes with the port budgets counted against the
-       pin, and setup and hold at the stream ports are judged in every corner. Setup at the outputs and at the
-       ``wgt_in`` and ``ofm_out_ready`` inputs is met. Listed misses: setup at SS -22.1 ps on 80 paths from
-       ``ifm_in_valid`` into the ingress slots, where the port's and the registers' clock branches part at the
-       root and the 5% OCV takes 79 ps of the window (27 ps given back); hold at FF -2.7 ps on 13 of the
-       ``ofm_out_data`` outputs; and the stream inputs' hold in the shift mode, -11.5 ps at SS
+     - Sign-off at the top, run route-top-ninth: the sdc check passes with the port budgets counted against the
+       pin, and setup and hold at the stream ports are judged in every corner. In the functional mode every stream
+       input and output meets setup and hold (the closest, ``ofm_out_ready`` at SS, +18.3 ps), and the stream
+       inputs' hold in the shift mode is met. Listed miss: the ``stream_clk`` port's own output hold in the shift
+       mode, -15.9 ps at FF, since its port buffer stands 26 ps before the stream registers at SS
    * - V5
      - The plan's reset chain cleared the core logic at n + 3 against the interface's n + 4, so a write could
        complete at the edge of the clear. An idle reset (gate closed) entered reset one edge later than a
