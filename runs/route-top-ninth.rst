@@ -1,12 +1,13 @@
 Ninth top build: ingress slots off the accept, shift-mode hold at the stream inputs, final routed ECO
-===================================================================================================
+=====================================================================================================
 
 The top was built again with ``make top-final`` from the flow at commit 5a221f5 (placement at 6 threads, the rest at
 12) through the routed ECO's shift step. The final step of the routed ECO was then added (commit 3fa2230) and run on
 the shift step's database with the recipe's own commands, followed by the fill, finishing and final ECO steps, and the
 build folder's input stamps were rewritten to that commit's content. A fresh ``make top-final`` runs all six steps in
-one go; that run was not made in this session. The tile was not rebuilt: its database and views are those of run
-route-top-eighth.
+one go; that run was not made in this session. The tile was not rebuilt: its database is that of run
+route-top-eighth, and its views were written again from it, since the view rule's makefile changed (the top's
+comparison of the abstracts from its clock tree and routed databases passed).
 
 .. image:: img/route-top-ninth.png
    :alt: routed top, ninth build: the PLL in its keep-out at the south-west corner, the top's logic in the west

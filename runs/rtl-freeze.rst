@@ -22,7 +22,7 @@ array gate held open while either array reset    bench run ``reset_idle`` (revie
 register is low (``npu_reset_ctrl``)             core periods the gate closed again for edges n + 5 and n + 6, and the
                                                  core logic left reset at m + 6 against the interface's m + 4 (run
                                                  mutants-top)
-``npu_ingress``: the next values of the stream  top sign-off: setup -20.6 ps at SS from ``ifm_in_valid`` to
+``npu_ingress``: the next values of the stream   top sign-off: setup -20.6 ps at SS from ``ifm_in_valid`` to
 counts (``words_left``, ``tile_words``,          ``u_ingress_ifm.g_activations.words_left[14]``, about 335 ps of cells:
 ``word_pe``, ``flits_left``) kept apart in       synthesis had folded the accept into the count's borrow chain (run
 synthesis (``keep``)                             route-top-seventh); with that count alone kept apart, the placed top's
