@@ -132,7 +132,9 @@ A first whole run of this database, started while the tile's run was still writi
 0.475%. It was stopped, and the run above was made once the tile's run had ended.
 
 ``signoff run signoff/npu_tile.toml -j 3 --record`` on the unchanged tile, since its report must be newer than the
-RTL for the top's levels check: ``SIGNOFF PASS npu_tile: 28 passed``.
+RTL for the top's levels check: ``SIGNOFF PASS npu_tile: 28 passed``, with every figure as before; then ``signoff run
+signoff/npu_tile.toml --release -j 3``: ``SIGNOFF PASS npu_tile: 29 passed``, its record check comparing 20 of 20
+figures with runs/signoff.csv.
 
 ============================== =============================== ===============================
 figure                         run route-top-eighth            this run

@@ -108,10 +108,11 @@ the tile (flow at commit 821ef89, built from the committed files on a fresh mach
 (flow at commit 3fa2230). `make handoff` collects the views of both levels from that build, and `make check-views`
 loads them.
 
-It goes out with the top not signed off, and with every miss in `signoff/pending`. The release bars were run on
-the tile only, as `signoff run signoff/npu_tile.toml --release -j 3`: TILERELEASE. DRC ran at each level on the
-windows that the tool draws, and again with `--seed 2` on earlier builds (tile 40 and 40 of 196 windows, on the
-build of run route-tile-pes3-140; top 414 and 414 of 2,070 on the build of run route-top-eighth); the top of run
-route-top-ninth was checked on the default 414 windows only. `make signoff RELEASE=1` from a clean clone, which
+It goes out with the top not signed off, and with every miss in `signoff/pending`. The release bars were run on the
+tile only, as `signoff run signoff/npu_tile.toml --release -j 3` after the RTL change (run route-top-ninth): `SIGNOFF
+PASS npu_tile: 29 passed`, its record check comparing its figures with runs/signoff.csv (20 of 20). DRC ran at each
+level on the windows that the tool draws, and again with `--seed 2` on earlier builds (tile 40 and 40 of 196 windows,
+on the build of run route-tile-pes3-140; top 414 and 414 of 2,070 on the build of run route-top-eighth); the top of
+run route-top-ninth was checked on the default 414 windows only. `make signoff RELEASE=1` from a clean clone, which
 rebuilds both levels (about four hours here), was not run for this release, and the top's whole run above, whose
 verdict is not PASS, fails the release bars as it stands.
