@@ -216,7 +216,9 @@ The tile's floorplan check was not run again, since the tile is unchanged.
 ``make check-views`` passed at SS, TT and FF (``VIEWS PASS npu_top``, 340 ports, 6 arcs).
 
 DRC drew 414 of the top's 2,070 windows and passed, with 539,998 markers in the 19 rules that the tool does not
-judge. Power at sign-off 417.26 mW; setup +14.7 ps at SS, hold +7.9 ps at SS, +4.6 ps at TT and +4.0 ps at FF in the
+judge. ``signoff run signoff/npu_top.toml ... -j 12 --only drc --seed 2`` drew 414 others and passed in 30 minutes,
+with 539,110 markers in the 20 rules not judged. At most 828 of the 2,070 windows of this top have been checked; the
+rest of the die has not. Power at sign-off 417.26 mW; setup +14.7 ps at SS, hold +7.9 ps at SS, +4.6 ps at TT and +4.0 ps at FF in the
 functional mode; coverage 99.41% of lines and 98.78% of branches; mutants 25 of 30 and 15 of 20 (runs/signoff.csv).
 
 Not done
@@ -224,7 +226,6 @@ Not done
 
 - A fresh ``make top-final`` at commit 3fa2230, which runs the final ECO step inside the recipe, and ``make signoff
   RELEASE=1`` from a clean clone.
-- DRC with ``--seed 2`` on this top; the whole run drew the default 414 of 2,070 windows.
 - The ``stream_clk`` port in the shift mode: placing its port buffer on the array tap's branch would share the stream
   registers' clock path and give back most of the OCV, but the port must carry the ungated core clock. A tree whose
   register taps share their delay chain ahead of the gates would do the same; neither was built.

@@ -32,7 +32,7 @@ DRC ran on the windows that the tool draws, not on the whole die. Release 1.0 is
 | stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | sdc check passed; input and output setup and hold met in the functional mode; in the shift mode the `stream_clk` port's own output hold misses by 10.2 ps at SS, 12.2 ps at TT and 15.9 ps at FF, a listed miss | route-top-ninth | 3fa2230 |
 | top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 568.7 to 603.1 ps at SS (34.4 ps skew; the column-1 tiles early) and 337.2 to 365.6 ps at FF; core port registers 802.3 to 830.4 ps at SS (mean 813.5 ps), balanced to the routed tile's measured mean insertion (188.0 ps at SS); clocks check passed | route-top-ninth, `make clock-report-top` | 3fa2230 |
 | tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 40 of 196 windows drawn, and on 40 others with `--seed 2` | route-tile-pes3-140 | 0c85a25 |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations, routing check passed; lvs passed; drc passed on the 414 of 2,070 windows drawn | route-top-ninth | 3fa2230 |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations, routing check passed; lvs passed; drc passed on the 414 of 2,070 windows drawn, and on 414 others with `--seed 2` | route-top-ninth | 3fa2230 |
 | scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile (7,368 flops), 10 at the top (8 through the tiles and the top's own two); shift simulation through both routed levels passed and failed on a broken copy | route-top-ninth, `make scan-shift-tile scan-shift-top` | 3fa2230 |
 | MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | bench `+test=workload` | a71a4dc |
 | broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | `make whitebox` | ceb82a1 |
@@ -111,8 +111,7 @@ loads them.
 It goes out with the top not signed off, and with every miss in `signoff/pending`. The release bars were run on the
 tile only, as `signoff run signoff/npu_tile.toml --release -j 3` after the RTL change (run route-top-ninth): `SIGNOFF
 PASS npu_tile: 29 passed`, its record check comparing its figures with runs/signoff.csv (20 of 20). DRC ran at each
-level on the windows that the tool draws, and again with `--seed 2` on earlier builds (tile 40 and 40 of 196 windows,
-on the build of run route-tile-pes3-140; top 414 and 414 of 2,070 on the build of run route-top-eighth); the top of
-run route-top-ninth was checked on the default 414 windows only. `make signoff RELEASE=1` from a clean clone, which
-rebuilds both levels (about four hours here), was not run for this release, and the top's whole run above, whose
-verdict is not PASS, fails the release bars as it stands.
+level on the windows that the tool draws, and again with `--seed 2` (tile 40 and 40 of 196 windows, on the build of
+run route-tile-pes3-140; top 414 and 414 of 2,070, on the build of run route-top-ninth). `make signoff RELEASE=1` from
+a clean clone, which rebuilds both levels (about four hours here), was not run for this release, and the top's whole
+run above, whose verdict is not PASS, fails the release bars as it stands.
