@@ -121,11 +121,13 @@ whole run below, with the pending list rewritten from the run before:
 Setup at SS and hold at every corner in both modes now pass. The closest setup paths at SS are ``ofm_out_ready``
 into the egress's port register (+18.3 ps) and the ingress's injection registers into the row-0 tiles (+14.7 ps).
 The one miss left is the ``stream_clk`` port in the shift mode: the forwarded scan clock's falling edge leaves the
-port before the mean scan register's (reference ``u_ingress_wgt.inject_data[83]``) by more than the early and late
+port before the mean scan register's (reference ``u_ingress_ifm.inject_tag[24]``) by more than the early and late
 derates allow. Its port buffer hangs on ``clknet_0_clk_core_regs``, 26 ps before the stream registers' mean at SS,
-where the routed clock step's 2 ps bound on lateness left it; the eighth build, whose buffer stood within 1.5 ps
-of that mean, passed this check. Moved later, the port clock costs every stream input as much setup at SS, and
-``ofm_out_ready`` has 18.3 ps of it against the 25 ps that FF needs; so the port buffer was not moved in this build.
+where the routed clock step's 2 ps bound on lateness left it; in the eighth build the buffer stood 1.5 ps after that
+mean on the extracted wires before the clock step, and the check passed. Moved later, the port clock costs every
+stream input as much setup at SS, and ``ofm_out_ready`` has 18.3 ps of it, against some 25 ps at SS that the
+15.9 ps at FF would take (an estimate from the ratio of FF to SS delays on the clock path, not a run); so the port
+buffer was not moved in this build.
 
 A first whole run of this database, started while the tile's run was still writing its folder, counted the tiles at
 0 mW ("the power of npu_pll, npu_tile is only what Liberty and power.macro_mw state"), so that its ``VDD`` drop read
@@ -170,7 +172,7 @@ the clock gates passed no edge and every register behind them, the tiles' among 
 script moved the constant to the gates' neighbours only after the SDC was read. With that order reversed, the
 reference became a tile register at 899.0 ps, the mean of all 61,221 registers, which the tiles' 58,944 dominate,
 while sign-off at the top, where the tiles are blocks, takes its reference among the top's registers alone
-(``u_ingress_wgt.inject_data[83]``). The flat run now finds its reference as sign-off does, among the top's registers,
+(``u_ingress_wgt.inject_data[83]`` in run route-top-eighth). The flat run now finds its reference as sign-off does, among the top's registers,
 and holds ``test_mode`` at its loads before it reads the SDC. It gives ``test_mode`` no hold check in the shift mode,
 where the SDC holds it at 1 and sign-off times no path from it. Rerun on the eighth build's databases:
 
@@ -196,8 +198,9 @@ On the final database, ``make flat-timing FLAT_JOBS=2``:
    shift  SS      hold   -0.010  -0.010  2        0.027        0.085         -0.000       0.149        -0.010
    shift  FF      hold   -0.016  -0.016  1        0.003        0.015         0.016        0.019        -0.016
 
-The top's own figures are now sign-off's: setup +18 ps at SS and the ``stream_clk`` output in the shift mode (-10 ps
-at SS, -16 ps at FF). One path from a tile's credit output into ``u_ingress_ifm.g_row[0].u_credits.credit_registered``
+The top's own paths now read as sign-off reads them: setup +18 ps at SS (sign-off's ``ofm_out_ready`` paths,
++18.3 ps) and the ``stream_clk`` output in the shift mode (-10 ps at SS, -16 ps at FF). From the top into a tile, flat
+setup is +24 ps where sign-off on the tile view reads +14.7 ps: the view errs on the safe side there. One path from a tile's credit output into ``u_ingress_ifm.g_row[0].u_credits.credit_registered``
 misses hold at SS by 0.27 ps flat, which the top's run on the tile view reads as met; at FF it passes. Flat timing
 therefore still fails.
 
@@ -218,8 +221,9 @@ The tile's floorplan check was not run again, since the tile is unchanged.
 DRC drew 414 of the top's 2,070 windows and passed, with 539,998 markers in the 19 rules that the tool does not
 judge. ``signoff run signoff/npu_top.toml ... -j 12 --only drc --seed 2`` drew 414 others and passed in 30 minutes,
 with 539,110 markers in the 20 rules not judged. At most 828 of the 2,070 windows of this top have been checked; the
-rest of the die has not. Power at sign-off 417.26 mW; setup +14.7 ps at SS, hold +7.9 ps at SS, +4.6 ps at TT and +4.0 ps at FF in the
-functional mode; coverage 99.41% of lines and 98.78% of branches; mutants 25 of 30 and 15 of 20 (runs/signoff.csv).
+rest of the die has not. Power at sign-off 417.26 mW; setup +14.7 ps at SS, hold +7.9 ps at SS, +4.6 ps at TT and
++4.0 ps at FF in the functional mode; coverage 99.41% of lines and 98.78% of branches; mutants 25 of 30 and 15 of 20
+(runs/signoff.csv).
 
 Not done
 --------
