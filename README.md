@@ -82,9 +82,8 @@ It runs `signoff lock`, the project's own check self-tests (floorplan, SLVT shar
 timing), the unit benches, the white-box broadcast and four-state reset simulations, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the tile through global placement with its floorplan and scan
 targets, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The simulations and the
-layout steps run in two lanes side by side; a fresh clone of commit 79760c5 passed all 16 steps in 20 minutes on this
-machine at `THREADS=6`, beside a DRC run of the top and the tile's release run, with an empty environment but for
-`PATH` and `HOME`.
+layout steps run in two lanes side by side; a fresh clone of commit 6ab7991 passed all 16 steps in about 21 minutes
+on this machine at `THREADS=6`, with an empty environment but for `PATH` and `HOME`.
 
 `make signoff` builds both levels from a clean checkout to GDS (the routed tile and its views, then the top against
 them), runs the sign-off command on each and then the project's own checks, and fails if any of them failed;
