@@ -5,6 +5,13 @@ source /opt/signoff/sdc.tcl
 # so every flop shifts on it. The PLL runs on its reference clock alone.
 create_clock -name clk_scan -period 10000 [get_ports scan_clk]
 create_clock -name clk_ref -period 10000 [get_ports pll_ref_clk]
+# Both forwarded clocks carry the scan clock in this mode, and each is a generated clock on its port, as in
+# the functional mode. No port counts from them here: every port of this mode counts from the registers'
+# mean clock arrival (PORTS below).
+create_generated_clock -name clk_scan_stream_fwd -source [get_ports scan_clk] -master_clock clk_scan \
+  -divide_by 1 [get_ports stream_clk]
+create_generated_clock -name clk_scan_axi_fwd -source [get_ports scan_clk] -master_clock clk_scan \
+  -divide_by 1 [get_ports s_axi_aclk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -36,13 +43,6 @@ set_input_delay {*}$scan_outside -max $shift_port_budget $synchronous_inputs
 set_input_delay {*}$scan_outside -min 0 $synchronous_inputs
 set_output_delay {*}$scan_outside -max $shift_port_budget $synchronous_outputs
 set_output_delay {*}$scan_outside -min 0 $synchronous_outputs
-
-# Each edge of both forwarded clocks is judged against the clock edge that launches it.
-set clock_outputs [get_ports {stream_clk s_axi_aclk}]
-set_output_delay {*}$scan_outside -rise -max 5000 $clock_outputs
-set_output_delay {*}$scan_outside -rise -min 0 $clock_outputs
-set_output_delay {*}$scan_outside -clock_fall -fall -max 5000 -add_delay $clock_outputs
-set_output_delay {*}$scan_outside -clock_fall -fall -min 0 -add_delay $clock_outputs
 
 # ASYNCHRONOUS INPUTS
 # Both resets enter through their synchronizers, bounded to one scan cycle; hold has no meaning
