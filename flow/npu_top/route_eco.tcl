@@ -107,6 +107,34 @@ if {$::env(ECO_STEP) in {ports final}} {
   }
 }
 
+# HOLD FROM THE TILES' OUTPUTS
+# The tile's timing view has one clock-to-output table for early and late paths, so the top reads hold from a
+# tile output kinder than flat timing does: from u_tile_r0c0/act_w_in_credit the view gives 294.5 ps at SS
+# where the tile's own cells give 278.7 ps, and flat timing read -0.27 ps of hold at SS on a path that the
+# top's run read at +16.3 ps (run route-top-ninth). The route and final steps therefore repair hold at the top's
+# registers that tile outputs reach with that difference and a few ps more on top of the SDC's hold uncertainty.
+# The 28 ps are the SDC's 8 ps of hold uncertainty and 20 ps.
+set tile_output_hold_uncertainty 28.0
+if {$::env(ECO_STEP) in {route final}} {
+  set tile_outputs {}
+  foreach tile [get_cells -filter "ref_name == npu_tile" *] {
+    lappend tile_outputs {*}[get_pins -of_objects $tile -filter "direction == output"]
+  }
+  set clock_pins {}
+  foreach path [find_timing_paths -from $tile_outputs -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port]} { continue }
+    set inst [get_cells -of_objects $end]
+    if {[get_property $inst ref_name] eq "npu_tile"} { continue }
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[llength $clock_pin]} { lappend clock_pins [get_full_name $clock_pin] }
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  if {[llength $clock_pins] == 0} { error "route_eco: no top register behind the tiles' outputs" }
+  set_clock_uncertainty -hold $tile_output_hold_uncertainty [get_pins $clock_pins]
+  utl::report "route_eco $::env(ECO_STEP): hold uncertainty [format %.1f $tile_output_hold_uncertainty] ps at [llength $clock_pins] registers behind the tiles' outputs"
+}
+
 # SHIFT-MODE HOLD AT THE STREAM INPUTS
 # In the shift mode the stream inputs count from the scan clock's mean register arrival, with OCV on both clock
 # paths and no common path given back, and they missed hold by up to 11.5 ps at SS, 6.3 at TT and 4.1 at FF,
