@@ -64,7 +64,9 @@ its own PLL.
 
 **Scan clock.** With ``test_mode`` high the root mux takes ``scan_clk`` and both forwarded clocks carry it. In shift
 mode (``clk_scan``, 100 MHz) every synchronous port is held to half the scan period either way from the scan clock's
-mean arrival at the registers.
+mean arrival at the registers, not from ``stream_clk`` or ``s_axi_aclk``. The constraints make both forwarded clocks
+generated clocks on their ports in that mode, and time no port against them, so a tester or SoC that samples the
+stream or AXI ports during shift takes them against the scan clock.
 
 Resets
 ------

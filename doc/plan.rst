@@ -442,28 +442,30 @@ horizontal channel              y 144.9 to 154.944
 Clocks
 ------
 
-=============== ===================================== ========= ============
-clock           source                                period    modes
-=============== ===================================== ========= ============
-``clk_core``    PLL output ``u_pll/CLKOUT``           909 ps    func
-``clk_axi``     gate on ``clk_core``, edges 1, 2, 5   1818 ps   func
-``clk_axi_fwd`` ``clk_axi`` on port ``s_axi_aclk``    1818 ps   func
-``clk_ref``     port ``pll_ref_clk``, asynchronous    10 ns     func, shift
-``clk_scan``    port ``scan_clk``                     10 ns     func, shift
-=============== ===================================== ========= ============
+======================= ===================================== ========= ============
+clock                   source                                period    modes
+======================= ===================================== ========= ============
+``clk_core``            PLL output ``u_pll/CLKOUT``           909 ps    func
+``clk_core_fwd``        ``clk_core`` on port ``stream_clk``   909 ps    func
+``clk_axi``             gate on ``clk_core``, edges 1, 2, 5   1818 ps   func
+``clk_axi_fwd``         ``clk_axi`` on port ``s_axi_aclk``    1818 ps   func
+``clk_ref``             port ``pll_ref_clk``, asynchronous    10 ns     func, shift
+``clk_scan``            port ``scan_clk``                     10 ns     func, shift
+``clk_scan_stream_fwd`` ``clk_scan`` on port ``stream_clk``   10 ns     shift
+``clk_scan_axi_fwd``    ``clk_scan`` on port ``s_axi_aclk``   10 ns     shift
+======================= ===================================== ========= ============
 
 Uncertainty is 27 ps for setup, jitter included, and 8 ps for hold on every clock. In shift mode ``test_mode``
 selects ``scan_clk`` at the root mux, ahead of everything else, and opens the register clock gate, so every flop
 shifts on one clock. In func mode ``clk_scan`` is blocked at the mux and times only the scan ports.
 
 **Stream clock.** ``stream_clk`` is the ungated ``clk_core``, taken from the root mux output. The constraints
-treat it as an output with a bounded delay: each of its edges must leave the die within half a core cycle (455 ps)
-of the same edge at the registers' mean clock arrival. The stream ports are timed against ``clk_core`` at that
-mean arrival, not against a generated clock on ``stream_clk``. The delay d from the mean register arrival to the
-``stream_clk`` pin is therefore not counted in the stream budgets. On inputs the SoC launches d later than the
-budget assumes, and on outputs no hold check covers the SoC's capture at its own edge. This stays open (finding V4
-of the CAPERS-NPU design review) until the stream ports are timed against a generated clock on ``stream_clk``, as
-the AXI ports are against ``clk_axi_fwd``.
+define ``clk_core_fwd`` on the port and time the stream ports against it at the pin: 455 ps of input delay and
+410 ps of output delay, hold included, so that the SoC launches and captures them at its own edge. The clock tree
+hangs the port's buffer on the branch of the core registers' tree whose arrival comes nearest the stream registers'
+mean (finding V4 of the CAPERS-NPU design review). In shift mode both forwarded clocks carry the scan clock and are
+generated clocks on their ports (``clk_scan_stream_fwd``, ``clk_scan_axi_fwd``). No port counts from them in that
+mode: every port is held to half the scan period from the scan clock's mean arrival at the registers.
 
 **Array clock gate.** The array branch (``clk_array``) is ``clk_core`` behind one ICG at the root
 (``npu_clock_gate``, test enable from ``test_mode``). It is not a separate clock in the constraints. It drives the

@@ -311,3 +311,23 @@ It took 20 minutes and gave the same survivors:
 The mutants over all modules stay one short of the bar, and the pending entry stands. Not checked: a formal proof
 of any of the five, since the command's own proof gave no result in its time limit. Layers that break the rules
 in the Layer sequence section of the interface were not tried, because the array does not check its settings.
+
+A longer proof
+--------------
+
+The mutants check replaces a mutant that a proof shows to change no output, and counts one whose proof is still
+undecided after about a minute as a survivor. The command's ``patience`` setting multiplies every tool's time-out.
+We ran ``signoff run signoff/npu_top.toml --only lock,design,bench,mutants -j 3`` once more with ``patience = 5``
+in a copy of the configuration outside the checkout (not committed), on the RTL of commit 37dfbac, which is the
+frozen RTL with its four changes. It took 19 minutes and gave the same verdict and the same ten survivors:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1165 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+           note: survivor 18 (all): ../main/rtl/npu_reset_ctrl.sv:85: '~array_delay' inverted, in the logic of
+           u_clock_root.array_request
+
+None of the five survivors over all modules was proved equivalent with this setting either, so the configuration
+keeps the default. This is the third attempt on the mutants over all modules, after the new bench runs and the second look
+above; the check stays in the pending list with 25 of 30 against 26.
