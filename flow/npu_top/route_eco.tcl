@@ -111,11 +111,10 @@ if {$::env(ECO_STEP) in {ports final}} {
 # The tile's timing view has one clock-to-output table for early and late paths, so the top reads hold from a
 # tile output kinder than flat timing does: from u_tile_r0c0/act_w_in_credit the view gives 294.5 ps at SS
 # where the tile's own cells give 278.7 ps, and flat timing read -0.27 ps of hold at SS on a path that the
-# top's run read at +16.3 ps (run route-top-ninth). The route and final steps therefore repair hold at the top's
-# registers that tile outputs reach with that difference and a few ps more on top of the SDC's hold uncertainty.
-# The 28 ps are the SDC's 8 ps of hold uncertainty and 20 ps.
+# top's run read at +16.3 ps (run route-top-ninth). The route step therefore repairs hold at the top's
+# registers that tile outputs reach with 20 ps more than the SDC's 8 ps of hold uncertainty.
 set tile_output_hold_uncertainty 28.0
-if {$::env(ECO_STEP) in {route final}} {
+if {$::env(ECO_STEP) eq "route"} {
   set tile_outputs {}
   foreach tile [get_cells -filter "ref_name == npu_tile" *] {
     lappend tile_outputs {*}[get_pins -of_objects $tile -filter "direction == output"]
@@ -133,6 +132,19 @@ if {$::env(ECO_STEP) in {route final}} {
   if {[llength $clock_pins] == 0} { error "route_eco: no top register behind the tiles' outputs" }
   set_clock_uncertainty -hold $tile_output_hold_uncertainty [get_pins $clock_pins]
   utl::report "route_eco $::env(ECO_STEP): hold uncertainty [format %.1f $tile_output_hold_uncertainty] ps at [llength $clock_pins] registers behind the tiles' outputs"
+}
+
+# The uncertainty also charges every path from a port into those registers: in the tenth build the route step
+# put three hold buffers (103 ps at SS) on the ofm_out_ready branch into u_egress.reserved, and setup there
+# missed by 26.7 ps at sign-off. The final step takes the cause itself instead, an early derate on the tiles'
+# own arcs. The view's nominal 310 ps against the cells' 293.4 ps is a ratio of 0.946, so the SDC's 0.95
+# becomes 0.95 x 0.946 = 0.899 there, and 0.88 leaves about 6 ps on that arc.
+set tile_early_derate 0.88
+if {$::env(ECO_STEP) eq "final"} {
+  set tiles [get_cells -filter "ref_name == npu_tile" *]
+  if {[llength $tiles] != 8} { error "route_eco: [llength $tiles] tiles found, 8 expected" }
+  set_timing_derate -early -cell_delay $tile_early_derate $tiles
+  utl::report "route_eco final: early cell derate $tile_early_derate on the 8 tiles' arcs"
 }
 
 # SHIFT-MODE HOLD AT THE STREAM INPUTS
@@ -303,6 +315,61 @@ if {$step eq "place"} {
 if {$step eq "final"} {
   set sized [repair_slew final]
   utl::report "route_eco final: $sized cells sized up or added for slew"
+  estimate
+
+  # Hold buffers on setup paths
+  # A hold buffer on a path that misses setup at SS is taken out where every path through it keeps the hold
+  # margin and 3 ps more at both corners without it. Only buffers that hold repair named are judged, and
+  # each is judged again after the removals before it.
+  set hold_buffers {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $::env(ECO_SETUP_MARGIN) \
+                  -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} { continue }
+      set inst [get_cells -of_objects $pin]
+      if {[string match hold* [get_full_name $inst]] && [string match BUF* [get_property $inst ref_name]]} {
+        lappend hold_buffers [get_full_name $inst]
+      }
+    }
+  }
+  set hold_buffers [lsort -unique $hold_buffers]
+  set removed_holds 0
+  foreach name $hold_buffers {
+    set keep 0
+    foreach corner $::env(CORNERS) {
+      set hold_paths [find_timing_paths -path_delay min -through [get_pins $name/Y] -scenes $corner -group_path_count 1]
+      if {[llength $hold_paths] == 0} { continue }
+      set hold_path [lindex $hold_paths 0]
+      set arrival_in ""
+      set delay ""
+      foreach hold_point [get_property $hold_path points] {
+        set hold_pin [get_full_name [get_property $hold_point pin]]
+        if {$hold_pin eq "$name/A"} { set arrival_in [get_property $hold_point arrival] }
+        if {$hold_pin eq "$name/Y" && $arrival_in ne ""} { set delay [expr {[get_property $hold_point arrival] - $arrival_in}] }
+      }
+      if {$delay eq "" || [get_property $hold_path slack] - $delay < $::env(ECO_HOLD_MARGIN) + 3.0} {
+        set keep 1
+        break
+      }
+    }
+    if {$keep} { continue }
+    set db_inst [$block findInst $name]
+    set input_net [[$db_inst findITerm A] getNet]
+    set output_net [[$db_inst findITerm Y] getNet]
+    if {[llength [$output_net getBTerms]] > 0} { continue }
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    foreach load $loads { $load disconnect }
+    $db_inst setDoNotTouch 0
+    odb::dbInst_destroy $db_inst
+    odb::dbNet_destroy $output_net
+    foreach load $loads { $load connect $input_net }
+    incr removed_holds
+  }
+  utl::report "route_eco final: $removed_holds of [llength $hold_buffers] hold buffers taken off paths under the setup margin at SS"
   estimate
   # Setup by sizing and pin swaps alone, as in the place step.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -skip_buffering \
