@@ -6,8 +6,8 @@ connects its stream fabric and the test controller to the west edge, its AXI4-Li
 to the south edge, and its supplies to bumps above the block. These notes list what the SoC must provide and what it
 receives. The ports, registers and protocols are specified in the interface notes (CAPERS-NPU ports and registers).
 
-The measured figures below come from runs route-tile-pes3-140 and route-top-eighth for the tile (rebuilt in the
-latter with the figures of the former) and route-top-ninth for the top, the last build of each level.
+The measured figures below come from run route-top-tenth, which built both levels from the committed files in a
+fresh clone. Its tile gave the figures of run route-tile-pes3-140 again.
 
 Clocks
 ------
@@ -134,24 +134,24 @@ the SRAMs at the specification's figures for IR.
 =============================================== ======================== ============ ===============================
 figure                                          measured                 limit        run
 =============================================== ======================== ============ ===============================
-static IR, tile ``VDD`` / ``VSS``               0.672% / 0.662%          1.0%         route-tile-pes3-140,
+static IR, tile ``VDD`` / ``VSS``               0.672% / 0.662%          1.0%         route-top-tenth,
                                                 (4.23 / 4.17 mV)                      ``make ir-report-tile``
-static IR, top ``VDD`` / ``VSS``                1.735% / 1.383%          2.0%         route-top-ninth,
+static IR, top ``VDD`` / ``VSS``                1.735% / 1.383%          2.0%         route-top-tenth,
                                                 (10.93 / 8.71 mV)                     ``make ir-report-top``
-static IR, ``VDDPLL``                           0.475% (2.99 mV)         2%           route-top-ninth
-power at sign-off, one tile                     51.02 mW                              route-tile-pes3-140
-power at sign-off, the whole block (eight       417.3 mW                              route-top-ninth
+static IR, ``VDDPLL``                           0.475% (2.99 mV)         2%           route-top-tenth
+power at sign-off, one tile                     51.02 mW                              route-top-tenth
+power at sign-off, the whole block (eight       417.3 mW                              route-top-tenth
 tiles at 51.02 mW, the top's own cells, the
 PLL at 3 mW)
-all of the block under the workload             417.88 mW                             route-top-ninth,
+all of the block under the workload             417.89 mW                             route-top-tenth,
 (eight tiles)                                                                         ``make idle-power-top``
-standard cells under the workload, one tile     22.26 mW (SRAMs 33.61)                route-top-ninth,
+standard cells under the workload, one tile     22.26 mW (SRAMs 33.61)                route-top-tenth,
                                                                                       ``make idle-power-tile``
-standard cells under the workload, whole die    184.87 mW                             route-top-ninth,
+standard cells under the workload, whole die    184.88 mW                             route-top-tenth,
                                                                                       ``make idle-power-top``
-idle standard cells, one tile                   1.036 mW, 4.65% of load  15%          route-top-ninth,
+idle standard cells, one tile                   1.036 mW, 4.65% of load  15%          route-top-tenth,
                                                                                       ``make idle-power-tile``
-idle standard cells, whole die                  9.659 mW, 5.23% of load  15%          route-top-ninth,
+idle standard cells, whole die                  9.658 mW, 5.22% of load  15%          route-top-tenth,
                                                                                       ``make idle-power-top``
 =============================================== ======================== ============ ===============================
 
@@ -160,7 +160,7 @@ power rests on the SRAMs' typical-only Liberty, so it is an estimate. The top's 
 (route-top-fourth and route-top-fifth, 0.51% on ``VDD``) counted no tile power, since a partial tile run then stood
 beside the whole one. With each tile at its 51.02 mW the top's ``VDD`` drop was 2.025% with M7 pairs every 10.8 um
 (run route-top-sixth), every tile's supply pins within 0.2 mV of the worst, and is 1.735% with M7 pairs every 5.4 um
-(runs route-top-eighth and route-top-ninth).
+(runs route-top-eighth, route-top-ninth and route-top-tenth).
 
 Test
 ----
@@ -177,7 +177,7 @@ chains      path                                         flops each
 9           the top's own flops                          1,123
 =========== ============================================ ============
 
-The lengths are those that ``make scan-shift-top`` traced and shifted in run route-top-ninth. A row chain passes
+The lengths are those that ``make scan-shift-top`` traced and shifted in run route-top-tenth. A row chain passes
 1,842 flops in each of its four tiles. A full load takes 7,368 shifts, about 74 us at 100 MHz.
 Every scan flop drives the next from its inverted output, so a chain of odd length (chains 8 and 9) inverts the data it
 passes. Synchronizer flops are on no chain. In functional mode ``test_mode`` and ``scan_en`` are held low, and the
@@ -217,9 +217,9 @@ PLL model and generator      ``npu_pll/npu_pll.sv``,                      behavi
                                                                           64 reference cycles
 ============================ ============================================ ======================== ==================
 
-The tile's views come from the build of run route-top-eighth (tile flow at commit 821ef89, whose figures equal run
-route-tile-pes3-140's) and the top's from that of run route-top-ninth (top flow at commit 3fa2230), each level's
-netlist and SPEF from its sign-off run in run route-top-ninth. The tile's folder also holds its measured register
+Both levels' views come from the build of run route-top-tenth (tile flow at commit 2cafae3, whose figures equal run
+route-tile-pes3-140's, and top flow at commit cb41e9c), each level's netlist and SPEF from its sign-off run in that
+record. The tile's folder also holds its measured register
 clock insertion (``npu_tile_insertion.txt``, ``make tile-insertion``), to which the top's clock tree balances.
 
 The PLL's views are written from its data sheet by their generator (``views/npu_pll_views.py``, run by hand) and kept
@@ -234,7 +234,7 @@ LEFs, the top's abstract and Liberty and the PLL's LEF and Liberty. It links the
 RTL's port list and fails on a missing or unreadable file, a reader's error, a port count that differs from the RTL,
 a wrapper port without its pin, or a Liberty without arcs. ``make check-views-selftest`` shows it failing on nine
 broken copies of the views and on an RTL port line that the wrapper's writer can't parse. On the views of run
-route-top-ninth it gave the same lines at SS, TT and FF, here at SS:
+route-top-tenth it gave the same lines at SS, TT and FF, here at SS:
 
 .. code-block:: text
 
@@ -249,20 +249,12 @@ route-top-ninth it gave the same lines at SS, TT and FF, here at SS:
 Known limits and open items
 ---------------------------
 
-* The block is not signed off. The tile gave ``SIGNOFF PASS npu_tile`` with 28 checks passed (runs
-  route-tile-pes3-140, route-top-eighth and route-top-ninth), and the top gave ``SIGNOFF OPEN npu_top`` with 27 passed and slack and mutants open (run route-top-ninth).
-  Setup, hold in both modes, slew, IR and the clocks check pass at the top. Its misses stand in the pending list
-  with their figures:
-
-  * the ``stream_clk`` port's own output hold in the shift mode, -10.2 ps at SS, -12.2 ps at TT and -15.9 ps at FF:
-    the forwarded scan clock's falling edge leaves before the mean scan register's. Its port buffer stands 26 ps
-    before the stream registers at SS, and moving it later would cost the stream inputs as much setup at SS, of
-    which ``ofm_out_ready`` keeps 18.3 ps. In the functional mode the port passes,
-  * the top's mutants, 25 of 30 caught against 26.
-
-* Flat timing across both levels gives the top's own figures as sign-off does, the ``stream_clk`` output above among
-  them, and misses hold at SS by 0.27 ps on one path from a tile's credit output into the ingress, which the top's
-  run on the tile view reads as met (run route-top-ninth, ``make flat-timing``).
+* The block is not signed off. The tile gave ``SIGNOFF PASS npu_tile`` with the release bars, 29 checks passed, and
+  the top gave ``SIGNOFF OPEN npu_top`` with 28 passed and the mutants open, 25 of 30 caught against 26 (run
+  route-top-tenth). Setup, hold in both modes, slew, IR and the clocks check pass at the top, and flat timing
+  across both levels passes.
+* The top's routed database comes from ``make top-final`` at commit 2cafae3 and the routed ECO's final step of
+  commit cb41e9c, run again on that build's shift-step database. A fresh ``make top-final`` at cb41e9c was not run.
 * The top's Liberty has no arc on the stream ports, the AXI ports or ``irq``. Its six arcs at each corner are the
   clock tree paths of ``pll_ref_clk`` and arcs from ``s_axi_aclk`` and ``stream_clk`` to themselves, which OpenSTA
   reads with warning STA-1212 (timing group from output port). The core and register clocks start inside the
@@ -274,8 +266,9 @@ Known limits and open items
 * The SRAMs are the flow platform's fake macros (``fakeram``), with abstract views and typical-only Liberty that the
   constraints derate by 10%. Every figure that passes through an SRAM is therefore an estimate, and their cells are
   empty in both GDS files.
-* DRC ran on the windows that the tool draws, not on the whole die: on the top of run route-top-ninth 414 of 2,070
-  and 414 more with ``--seed 2``, on the tile 40 of 196 and 40 more with ``--seed 2``.
-* The block has 496,240 cells routed against the specification's about 206,000, a listed miss.
+* DRC ran on the windows that the tool draws, not on the whole die: on the top of run route-top-tenth 414 of 2,070
+  (414 more with ``--seed 2`` on the ninth top, run route-top-ninth), on the tile 40 of 196 and 40 more with
+  ``--seed 2``.
+* The block has 496,852 cells routed against the specification's about 206,000, a listed miss.
 * ``report_lib_cell`` of the installed OpenROAD (26Q2) stops with a segmentation fault on both levels' Liberty views
   when it reaches their clock tree path arcs, which have no from pin. Reading and linking the views are not affected.

@@ -25,3 +25,5 @@ route-top-sixth,npu_top,signoff,-57.6,-4322,-34.4,0,0,2381,18593,3335c80
 route-top-seventh,npu_top,signoff,-20.6,,-7.3,0,0,2313,,5bc2fa0
 route-top-eighth,npu_top,signoff,-22.1,-686.5,-11.5,0,0,2388,18825,8d494f8
 route-top-ninth,npu_top,signoff,14.7,0,-15.9,0,0,2337,18128,3fa2230
+route-top-tenth,npu_tile,signoff,5.2,0.0,3.1,0,0,7736,59764,2cafae3
+route-top-tenth,npu_top,signoff,8.5,0,6.0,0,0,2382,18740,cb41e9c
