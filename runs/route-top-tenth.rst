@@ -141,8 +141,27 @@ TT and FF). On the tile: ``check-floorplan-tile-final``,
 ``scan-shift-tile`` on the routed database (passes, and fails on its broken copy), ``idle-power-tile`` (4.65%,
 1.036 of 22.264 mW) and ``ir-report-tile`` (``VDD`` 0.672%, ``VSS`` 0.662%) passed.
 
+Release run
+-----------
+
+In the same clone, ``make signoff RELEASE=1 SIGNOFF_JOBS=14`` found both builds up to date, so it rebuilt nothing,
+and ran in 45 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS npu_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL npu_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+   PASS check-floorplan-tile-final ... PASS coverage-top (15 of 15)
+
+The release bars fail an open item, so the top's verdict is FAIL on the mutants alone, and the target exits with an
+error. The record check compared the top's 21 figures with runs/signoff.csv as this record's first whole run of
+the final database wrote them.
+
 Not done
 --------
+
+- DRC with ``--seed 2`` on the tenth top. The ninth top and the same tile were drawn with it.
 
 - A fresh ``make top-final`` at commit cb41e9c, which runs the changed final step inside the recipe.
 - The route step still repairs hold behind the tiles' outputs with the extra uncertainty, which also pads the

@@ -6,45 +6,43 @@ routers and a buffer slice) sit in two rows of four beside the top partition (`n
 clock root, the AXI4-Lite registers, the layer sequencer and the stream ports. Weights are stored without their
 zeros, so a PE spends its cycles only on nonzero weights.
 
-![Routed top (run route-top-ninth): the PLL in its keep-out at the south-west corner, the top's logic and wires in the west column, the eight tiles as blocks, and the clock and link wires in the channels](runs/img/route-top-ninth.png)
+![Routed top (run route-top-tenth): the PLL in its keep-out at the south-west corner, the top's logic and wires in the west column, the eight tiles as blocks, and the clock and link wires in the channels](runs/img/route-top-tenth.png)
 
-**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst), with four changes since freeze, each with its
-report. The top was built again in run route-top-ninth: `make top-final` at commit 5a221f5, then the routed ECO's
-final step of commit 3fa2230 on that database with the recipe's own commands. The tile is the build of run
-route-top-eighth, whose whole run, made again after the RTL change, gave `SIGNOFF PASS npu_tile` with 28 checks
-passed. The top gave `SIGNOFF OPEN npu_top` with 27 checks passed, open: slack and mutants, each open item in the
-pending list. Setup at SS, hold at every corner in both modes, electrical (slew), IR (`VDD` 1.735%), clocks, routing,
-LVS and DRC on the windows drawn pass. One timing miss is left, in the pending list with its cause: the `stream_clk`
-port's own output hold in the shift mode (-15.9 ps at FF), whose port buffer stands 26 ps before the stream registers,
-so that moving it later would cost the stream inputs as much setup, of which they keep 18.3 ps. The top's mutants
-stand at 25 of 30 against 26, and flat timing fails on that port and on one tile-to-top hold path at SS (-0.27 ps).
-DRC ran on the windows that the tool draws, not on the whole die. Release 1.0 is described at the end of this page.
+**Status: the tile is signed off, the top is not.** The RTL is frozen (runs/rtl-freeze.rst), with four changes since
+freeze, each with its report. Both levels were built in run route-top-tenth from the committed files in a fresh
+clone with an empty build folder: the tile and the top by `make tile-views` and `make top-final` at commit 2cafae3,
+then the routed ECO's final step of commit cb41e9c on the top's shift-step database with the recipe's own commands.
+The tile gave `SIGNOFF PASS npu_tile` with the release bars, 29 checks passed. The top gave `SIGNOFF OPEN npu_top`
+with 28 checks passed and one open, the mutants (25 of 30 against 26), which stay in the pending list. Setup at SS,
+hold at every corner in both modes, electrical (slew), IR (`VDD` 1.735%), clocks, routing, LVS and DRC on the windows
+drawn pass at the top, and flat timing across both levels passes. DRC ran on the windows that the tool draws, not on
+the whole die. Release 1.0 is described at the end of this page.
 
 ## Targets and measured results
 
 | target | specification | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
-| core clock, tile, setup at SS with 5% OCV | 909 ps | +5.2 ps routed and extracted (port paths; +12.0 ps inside), sign-off | route-tile-pes3-140 | 0c85a25 |
-| hold, tile | no violation | +3.1 ps at FF, sign-off | route-tile-pes3-140 | 0c85a25 |
-| tile utilization | 53% on the routed tile | 52.9% routed (cells 7,804 um2, SRAMs 2,230 um2, core 18,961 um2), outline 19,561 um2 against at most 19,600 | route-tile-pes3-140, `make check-floorplan-tile-final` | 0c85a25 |
-| core clock, top, setup at SS | 909 ps | met: +14.7 ps routed and extracted (the stream inputs +18.3 ps, `ofm_out_ready`), sign-off | route-top-ninth | 3fa2230 |
-| hold, top | no violation | met at every register and tile pin in both modes at SS, TT and FF (+4.0 ps at FF), sign-off; the `stream_clk` port's output hold in the shift mode misses, see the next row | route-top-ninth | 3fa2230 |
-| stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | sdc check passed; input and output setup and hold met in the functional mode; in the shift mode the `stream_clk` port's own output hold misses by 10.2 ps at SS, 12.2 ps at TT and 15.9 ps at FF, a listed miss | route-top-ninth | 3fa2230 |
-| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 568.7 to 603.1 ps at SS (34.4 ps skew; the column-1 tiles early) and 337.2 to 365.6 ps at FF; core port registers 802.3 to 830.4 ps at SS (mean 813.5 ps), balanced to the routed tile's measured mean insertion (188.0 ps at SS); clocks check passed | route-top-ninth, `make clock-report-top` | 3fa2230 |
-| tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 40 of 196 windows drawn, and on 40 others with `--seed 2` | route-tile-pes3-140 | 0c85a25 |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations, routing check passed; lvs passed; drc passed on the 414 of 2,070 windows drawn, and on 414 others with `--seed 2` | route-top-ninth | 3fa2230 |
-| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile (7,368 flops), 10 at the top (8 through the tiles and the top's own two); shift simulation through both routed levels passed and failed on a broken copy | route-top-ninth, `make scan-shift-tile scan-shift-top` | 3fa2230 |
+| core clock, tile, setup at SS with 5% OCV | 909 ps | +5.2 ps routed and extracted (port paths; +12.0 ps inside), sign-off; the same on the tile rebuilt from commit 2cafae3 | route-tile-pes3-140, route-top-tenth | 0c85a25, 2cafae3 |
+| hold, tile | no violation | +3.1 ps at FF, sign-off | route-tile-pes3-140, route-top-tenth | 0c85a25, 2cafae3 |
+| tile utilization | 53% on the routed tile | 52.9% routed (cells 7,804 um2, SRAMs 2,230 um2, core 18,961 um2), outline 19,561 um2 against at most 19,600 | route-tile-pes3-140, route-top-tenth, `make check-floorplan-tile-final` | 0c85a25, 2cafae3 |
+| core clock, top, setup at SS | 909 ps | met: +8.5 ps routed and extracted (`u_ingress_wgt.inject_tag[22]` into `u_tile_r1c0`; the stream inputs +19.0 ps, `ofm_out_ready`), sign-off | route-top-tenth | cb41e9c |
+| hold, top | no violation | met at every register, port and tile pin in both modes at SS, TT and FF (functional +9.7, +6.4 and +6.0 ps; shift +21.4, +20.8 and +8.2 ps), sign-off | route-top-tenth | cb41e9c |
+| stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | sdc check passed; input and output setup and hold met in both modes; in the shift mode both forwarded clocks are generated clocks on their ports | route-top-tenth | cb41e9c |
+| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 563.1 to 599.4 ps at SS (36.3 ps skew; the column-1 tiles early) and 334.6 to 364.5 ps at FF; core port registers 799.3 to 828.1 ps at SS (mean 811.9 ps), balanced to the routed tile's measured mean insertion (188.0 ps at SS); clocks check passed | route-top-tenth, `make clock-report-top` | cb41e9c |
+| tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 40 of 196 windows drawn, and on 40 others with `--seed 2` | route-tile-pes3-140, route-top-tenth | 0c85a25, 2cafae3 |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations, routing check passed; lvs passed; drc passed on the 414 of 2,070 windows drawn (414 others with `--seed 2` on the ninth build, route-top-ninth) | route-top-tenth | cb41e9c |
+| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile (7,368 flops), 10 at the top (8 through the tiles and the top's own two); shift simulation through both routed levels passed and failed on a broken copy | route-top-tenth, `make scan-shift-tile scan-shift-top` | cb41e9c |
 | MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | bench `+test=workload` | a71a4dc |
 | broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | `make whitebox` | ceb82a1 |
-| top aspect ratio and area | 2.3:1, at most 207,500 um2 | 689.724 x 299.88 um, 2.300:1, 206,834 um2 | route-top-ninth | 3fa2230 |
-| channels between tiles | at most 12 um | 10.044 um | route-top-ninth | 3fa2230 |
-| SLVT share | at most 32% | tile 11.0%, top 12.7%, whole die 11.0% (routed) | route-top-ninth, `make vt-share` | 3fa2230 |
-| cells | about 206,000 | 496,240 routed (tile 59,764, top 18,128), a listed miss | route-top-ninth, `make vt-share` | miss, listed |
-| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS at 51.0 mW; top 1.735% VDD, 1.383% VSS, VDDPLL 0.475%, with the tiles' 408 mW counted | route-tile-pes3-140, route-top-ninth, `make ir-report-tile ir-report-top` | 0c85a25, 3fa2230 |
-| idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.23% (9.659 of 184.87 mW) | route-top-ninth, `make idle-power-tile idle-power-top` | 3fa2230 |
-| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | route-tile-pes3-140, route-top-ninth | 821ef89, 3fa2230 |
-| mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26) and 15 of 20, a listed miss; no port shows the five survivors (runs/mutants-top.rst) | route-tile-pes3-140, route-top-ninth, mutants-top | 3fa2230 |
-| flat timing across both levels | setup and hold met | setup met at SS (+18 ps, the top's own paths; across the tile boundary +24 ps top into a tile, +68 ps tile into the top); hold met at FF in the functional mode (+3 ps); the `stream_clk` output in the shift mode misses as sign-off reads it (-10 ps at SS, -16 ps at FF), and one path from a tile's credit output into the ingress misses hold at SS by 0.27 ps, which the top's run on the tile view reads as met; a listed miss | route-top-ninth, `make flat-timing` | 3fa2230 |
+| top aspect ratio and area | 2.3:1, at most 207,500 um2 | 689.724 x 299.88 um, 2.300:1, 206,834 um2 | route-top-tenth | cb41e9c |
+| channels between tiles | at most 12 um | 10.044 um | route-top-tenth, `make check-floorplan-top-final` | cb41e9c |
+| SLVT share | at most 32% | tile 11.0%, top 12.2%, whole die 11.0% (routed) | route-top-tenth, `make vt-share` | cb41e9c |
+| cells | about 206,000 | 496,852 routed (tile 59,764, top 18,740), a listed miss | route-top-tenth, `make vt-share` | miss, listed |
+| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS at 51.0 mW; top 1.735% VDD, 1.383% VSS, VDDPLL 0.475%, with the tiles' 408 mW counted | route-top-tenth, `make ir-report-tile ir-report-top` | 2cafae3, cb41e9c |
+| idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.22% (9.658 of 184.88 mW) | route-top-tenth, `make idle-power-tile idle-power-top` | cb41e9c |
+| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | route-top-tenth | 2cafae3, cb41e9c |
+| mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26) and 15 of 20, a listed miss; no port shows the five survivors (runs/mutants-top.rst) | route-top-tenth, mutants-top | 2cafae3, cb41e9c |
+| flat timing across both levels | setup and hold met | met: setup at SS +18 ps (top into a tile +18 ps, tile into the top +81 ps); hold at SS +10 ps and at FF +3 ps in the functional mode, +17 ps and +3 ps in the shift mode | route-top-tenth, `make flat-timing` | cb41e9c |
 
 The cell count is about twice the plan's. The flop scratchpads of the PE have the planned sizes and ports, but their
 two write and four read ports map to about 13,000 cells a PE in ASAP7. Three PEs a tile, the lowest count the
@@ -102,15 +100,16 @@ folder outside the checkout.
 
 Release 1.0 is the commit that brings this page. It holds the frozen RTL with its four later changes, the constraints
 by mode, the flow and its ECO stages, the PLL views with their generator, the specification, integration notes and
-review table, and the records of the runs whose figures stand above: route-tile-pes3-140 and route-top-eighth for
-the tile (flow at commit 821ef89, built from the committed files on a fresh machine) and route-top-ninth for the top
-(flow at commit 3fa2230). `make handoff` collects the views of both levels from that build, and `make check-views`
-loads them.
+review table, and the records of the runs whose figures stand above. Both levels come from run route-top-tenth, built
+from the committed files in a fresh clone with an empty build folder: the tile at commit 2cafae3 (as in run
+route-tile-pes3-140, figure for figure) and the top at commit cb41e9c, whose routed ECO's final step was run by hand
+with the recipe's own commands on the database of `make top-final` at 2cafae3. `make handoff` collects the views of
+both levels from that build, and `make check-views` loads them.
 
-It goes out with the top not signed off, and with every miss in `signoff/pending`. The release bars were run on the
-tile only, as `signoff run signoff/npu_tile.toml --release -j 3` after the RTL change (run route-top-ninth): `SIGNOFF
-PASS npu_tile: 29 passed`, its record check comparing its figures with runs/signoff.csv (20 of 20). DRC ran at each
-level on the windows that the tool draws, and again with `--seed 2` (tile 40 and 40 of 196 windows, on the build of
-run route-tile-pes3-140; top 414 and 414 of 2,070, on the build of run route-top-ninth). `make signoff RELEASE=1` from
-a clean clone, which rebuilds both levels (about four hours here), was not run for this release, and the top's whole
-run above, whose verdict is not PASS, fails the release bars as it stands.
+It goes out with the top not signed off: its mutants stand at 25 of 30 against 26, the one item in
+`signoff/pending`. In the same clone, `make signoff RELEASE=1 SIGNOFF_JOBS=14` found both builds up to date and
+ran the sign-off command with the release bars at each level and then the project's 15 checks, in 45 minutes:
+`SIGNOFF PASS npu_tile: 29 passed`, `SIGNOFF FAIL npu_top: 29 passed; failed: mutants` (an open item fails the
+release bars), and every project check passed. The target therefore failed, as it must while the mutants are open. DRC ran at each level on the windows that the tool draws (tile 40 of 196, top 414 of
+2,070). With `--seed 2`, 40 other tile windows passed on the same tile (run route-tile-pes3-140) and 414 other top
+windows on the ninth top (run route-top-ninth); the tenth top was not drawn again with another seed.
