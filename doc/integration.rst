@@ -267,8 +267,7 @@ Known limits and open items
   constraints derate by 10%. Every figure that passes through an SRAM is therefore an estimate, and their cells are
   empty in both GDS files.
 * DRC ran on the windows that the tool draws, not on the whole die: on the top of run route-top-tenth 414 of 2,070
-  (414 more with ``--seed 2`` on the ninth top, run route-top-ninth), on the tile 40 of 196 and 40 more with
-  ``--seed 2``.
+  and 414 more with ``--seed 2``, on the tile 40 of 196 and 40 more with ``--seed 2``.
 * The block has 496,852 cells routed against the specification's about 206,000, a listed miss.
 * ``report_lib_cell`` of the installed OpenROAD (26Q2) stops with a segmentation fault on both levels' Liberty views
   when it reaches their clock tree path arcs, which have no from pin. Reading and linking the views are not affected.

@@ -141,6 +141,13 @@ TT and FF). On the tile: ``check-floorplan-tile-final``,
 ``scan-shift-tile`` on the routed database (passes, and fails on its broken copy), ``idle-power-tile`` (4.65%,
 1.036 of 22.264 mW) and ``ir-report-tile`` (``VDD`` 0.672%, ``VSS`` 0.662%) passed.
 
+DRC with another draw
+---------------------
+
+``signoff run signoff/npu_top.toml -D tile_views=build/npu_tile/views/routed --only drc --seed 2 -j 14`` on the final
+database drew 414 other windows of the 2,070 and passed in 23 minutes, with 538,197 markers in the 20 rules that the
+tool does not judge. At most 828 windows of this top have been checked; the rest of the die has not.
+
 Release run
 -----------
 
@@ -161,7 +168,6 @@ the final database wrote them.
 Not done
 --------
 
-- DRC with ``--seed 2`` on the tenth top. The ninth top and the same tile were drawn with it.
 
 - A fresh ``make top-final`` at commit cb41e9c, which runs the changed final step inside the recipe.
 - The route step still repairs hold behind the tiles' outputs with the extra uncertainty, which also pads the

@@ -30,7 +30,7 @@ the whole die. Release 1.0 is described at the end of this page.
 | stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | sdc check passed; input and output setup and hold met in both modes; in the shift mode both forwarded clocks are generated clocks on their ports | route-top-tenth | cb41e9c |
 | top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 563.1 to 599.4 ps at SS (36.3 ps skew; the column-1 tiles early) and 334.6 to 364.5 ps at FF; core port registers 799.3 to 828.1 ps at SS (mean 811.9 ps), balanced to the routed tile's measured mean insertion (188.0 ps at SS); clocks check passed | route-top-tenth, `make clock-report-top` | cb41e9c |
 | tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 40 of 196 windows drawn, and on 40 others with `--seed 2` | route-tile-pes3-140, route-top-tenth | 0c85a25, 2cafae3 |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations, routing check passed; lvs passed; drc passed on the 414 of 2,070 windows drawn (414 others with `--seed 2` on the ninth build, route-top-ninth) | route-top-tenth | cb41e9c |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations, routing check passed; lvs passed; drc passed on the 414 of 2,070 windows drawn, and on 414 others with `--seed 2` | route-top-tenth | cb41e9c |
 | scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile (7,368 flops), 10 at the top (8 through the tiles and the top's own two); shift simulation through both routed levels passed and failed on a broken copy | route-top-tenth, `make scan-shift-tile scan-shift-top` | cb41e9c |
 | MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | bench `+test=workload` | a71a4dc |
 | broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | `make whitebox` | ceb82a1 |
@@ -112,4 +112,4 @@ ran the sign-off command with the release bars at each level and then the projec
 `SIGNOFF PASS npu_tile: 29 passed`, `SIGNOFF FAIL npu_top: 29 passed; failed: mutants` (an open item fails the
 release bars), and every project check passed. The target therefore failed, as it must while the mutants are open. DRC ran at each level on the windows that the tool draws (tile 40 of 196, top 414 of
 2,070). With `--seed 2`, 40 other tile windows passed on the same tile (run route-tile-pes3-140) and 414 other top
-windows on the ninth top (run route-top-ninth); the tenth top was not drawn again with another seed.
+windows on the tenth top (run route-top-tenth), so at most 80 of 196 and 828 of 2,070 windows have been checked.
