@@ -48,9 +48,9 @@ TILE_SECTIONS_floorplan = FLOORPLAN
 TILE_INPUTS_pdn = flow/npu_tile/pdn.tcl
 TILE_SECTIONS_pdn = FLOORPLAN
 TILE_INPUTS_place = $(TILE_LIB) $(TILE_SDC) flow/npu_tile/scan_stitch.tcl flow/npu_tile/repair_setup.tcl \
-  flow/npu_tile/share_ties.tcl
+  flow/npu_tile/share_ties.tcl flow/npu_tile/gate_clones.tcl
 TILE_SECTIONS_place = PLACEMENT TIMING_REPAIR
-TILE_INPUTS_cts = $(TILE_LIB) $(TILE_SDC) flow/npu_tile/cts_before.tcl flow/npu_tile/cts_after.tcl
+TILE_INPUTS_cts = $(TILE_LIB) $(TILE_SDC) flow/npu_tile/cts_before.tcl flow/npu_tile/cts_after.tcl flow/npu_tile/scan_enable.tcl
 TILE_SECTIONS_cts = TIMING_REPAIR CLOCK_TREE
 TILE_SECTIONS_route = TIMING_REPAIR ROUTING
 

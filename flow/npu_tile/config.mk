@@ -39,13 +39,12 @@ export TILE_GATE_CELL = ICGx1_ASAP7_75t_R
 export TILE_GATE_MIN_FLOPS = 8
 
 # FLOORPLAN
-# The outline was set for 53% utilization on the routed tile from the first gated build, which held 6,874 um2
-# of cells at its clock tree (run cts-tile-gated-first, 55.1% of a 128.52 um core): with shared ties and a
-# tighter clock balance, about 6,800 um2 of cells and 2,230 um2 of SRAMs fill 53% of a 130.41 um core. The
-# routed tile with its gates as clock leaves held 6,625 um2 and reached 52.1% (run route-tile-gated), under
-# the floorplan check's 52.5%. The core margin is a whole number of rows and sites.
-export DIE_AREA ?= 0 0 132.57 132.57
-export CORE_AREA ?= 1.08 1.08 131.49 131.49
+# The outline holds the routed tile at 53% utilization. The cloned-gate build held 8,660 um2 of cells, taps
+# and SRAMs after its clock tree (run route-tile-clones), and routing has added about 100 um2 since, so about
+# 8,760 um2 fill 53% of a 128.52 um core. The core margin is a whole number of rows and sites (476 rows of
+# 0.27 um, 2,380 sites of 0.054 um).
+export DIE_AREA ?= 0 0 130.68 130.68
+export CORE_AREA ?= 1.08 1.08 129.6 129.6
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -73,6 +72,11 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(TILE_FLOW_DIR)/cts_before.tcl
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The clock gates are the tree builder's macro sinks, which it clusters four to a leaf buffer by default: the
+# 569 gates of the first cloned build hung on five levels of BUFx24 with two to four loads each, 207 ps at SS
+# from the root to a gate (run route-tile-clones). Sixteen gates within 40 um share a leaf here. CTS_ARGS
+# replaces the flow's own arguments, so those are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 16 -macro_clustering_max_diameter 40
 
 # ROUTING
 # Clock nets keep to M5 and M6, as the tree's wire estimate assumes.

@@ -87,6 +87,11 @@ dict for {name pins} $by_sram {
   incr index
 }
 utl::report "cts_after: $joined of [llength $::sram_clock_pins] SRAM clock pins on $index leaf buffers of their own"
+
+# SCAN ENABLE
+# Nets of the scan enable tree that read over 140 ps on the placement estimate are split (scan_enable.tcl).
+source $::env(TILE_FLOW_DIR)/scan_enable.tcl
+split_scan_enable scan_en 140.0
 global_connect
 detailed_placement
 
@@ -135,14 +140,16 @@ report_clock_groups "before balance"
 
 # BALANCE
 # The tree builder takes the clock gates as macro sinks, on a tree of their own, and builds the ungated
-# registers' tree, now sparse (740 of 7,314 flops), below it. Before this step the registers behind the gates
-# were clocked 19 ps ahead of the ungated ones on average, the register leaves spread over 246 to 325 ps at
-# SS, and hold repair ran past its buffer limit with 6,942 endpoints to repair (run cts-tile-gated). So each
-# group, the registers behind one clock gate or on one ungated leaf buffer that drives only register or SRAM
-# clock pins, whose pins' mean arrival lies more than 8 ps ahead of the latest register group gets a chain
-# of buffers in front of its gate's or leaf's clock input: one stage first, which measures the stage delay,
-# then the rest. Balanced to the 90th percentile instead, the tile still took 3,140 hold buffers (run
-# cts-tile-gated-first). An ungated buffer that also drives tree buffers is left as it is and counted.
+# registers' tree, now sparse (740 of 7,314 flops), below it. Each group, the registers behind one clock gate
+# or on one ungated leaf buffer that drives only register or SRAM clock pins, whose pins' mean arrival lies
+# more than 8 ps ahead of the target gets a chain of buffers in front of its gate's or leaf's clock input: one
+# stage first, which measures that leaf's stage delay, then the rest. The target is the 80th percentile of
+# the register groups' means, not the latest group: balanced to the latest, the first cloned build put a
+# stage on 592 of 632 leaves and the registers' mean insertion rose to 281.4 ps at SS (run route-tile-clones),
+# which the top must match at every one of its registers. The later fifth of the groups is left to hold
+# repair, which has the delay cells since the same build (1,835 hold endpoints took 486 cells). Without any
+# balance the leaves had spread over 246 to 325 ps and hold repair ran past its buffer limit with 6,942
+# endpoints (run cts-tile-gated). An ungated buffer that also drives tree buffers is left as it is and counted.
 proc leaf_groups {} {
   sta::worst_slack_cmd max
   set groups [dict create]
@@ -209,31 +216,42 @@ set register_means {}
 dict for {key mean} $means {
   if {![string match clkbuf_sram_* $key]} { lappend register_means $mean }
 }
-set target [tcl::mathfunc::max {*}$register_means]
+set sorted_means [lsort -real $register_means]
+set target [lindex $sorted_means [expr {int(0.8 * ([llength $sorted_means] - 1))}]]
+# Stages go in a round at a time, one on every leaf still more than 8 ps short of the target, and the leaves
+# are measured again after each round, since a stage's delay follows its load and moves its neighbours: in
+# front of an ICGx2 one read 11.6 ps and in front of an ICGx8DC about 26 ps, and chains sized from one
+# measured stage had put 1,246 stages on 518 leaves, or with each leaf's own first stage overshot the
+# target by up to 128 ps (run route-tile-clones).
 set first {}
-set fixed 0
-dict for {key mean} $means {
-  if {[string match clkbuf_sram_* $key]} { continue }
-  if {$target - $mean <= 8.0} { continue }
-  if {[leaf_input $key] eq ""} { incr fixed; continue }
-  delay_leaf $key
-  lappend first $key
+set fixed {}
+set current $means
+for {set round 0} {$round < 8} {incr round} {
+  set todo {}
+  dict for {key mean} $current {
+    if {[string match clkbuf_sram_* $key]} { continue }
+    if {$target - $mean <= 8.0} { continue }
+    if {[leaf_input $key] eq ""} {
+      if {[lsearch -exact $fixed $key] < 0} { lappend fixed $key }
+      continue
+    }
+    lappend todo $key
+  }
+  if {[llength $todo] == 0} { break }
+  foreach key $todo {
+    delay_leaf $key
+    if {[lsearch -exact $first $key] < 0} { lappend first $key }
+  }
+  estimate_parasitics -placement
+  set current [leaf_groups]
 }
-estimate_parasitics -placement
-set after [leaf_groups]
-set stage 0.0
-foreach key $first { set stage [expr {$stage + ([dict get $after $key] - [dict get $means $key]) / [llength $first]}] }
-if {[llength $first] > 0 && $stage < 2.0} { error "cts_after: a delay stage measured [format %.1f $stage] ps" }
-dict for {key mean} $after {
-  if {[lsearch -exact $first $key] < 0} { continue }
-  set stages [expr {int(floor(($target - $mean) / $stage + 0.5))}]
-  for {set i 0} {$i < $stages} {incr i} { delay_leaf $key }
-}
+set fixed [llength $fixed]
+set stage [expr {[llength $first] > 0 ? ([tcl::mathop::+ 0 {*}[lmap key $first {expr {[dict get $current $key] - [dict get $means $key]}}]]) / $::balance_count : 0.0}]
 detailed_placement
 estimate_parasitics -placement
 set final [leaf_groups]
-utl::report [format "cts_after: %d leaves, target %.1f ps (the latest register leaf), %d delay buffers on %d leaves, stage %.1f ps, %d early buffers that drive tree buffers left alone" \
-  [dict size $means] $target $::balance_count [llength $first] $stage $fixed]
+utl::report [format "cts_after: %d leaves, target %.1f ps (the 80th percentile of register leaves), %d delay buffers on %d leaves, mean stage %.1f ps, %d early buffers that drive tree buffers left alone, %d rounds" \
+  [dict size $means] $target $::balance_count [llength $first] $stage $fixed $round]
 utl::report [format "cts_after: leaf means %.1f to %.1f ps before, %.1f to %.1f ps after, at SS" \
   [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
   [tcl::mathfunc::min {*}[dict values $final]] [tcl::mathfunc::max {*}[dict values $final]]]
@@ -246,8 +264,15 @@ if {[info exists ::env(TILE_CTS_SNAPSHOT)]} {
 }
 
 # TIMING REPAIR
+# Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67) allowed as well as buffers. The
+# platform's don't-use list bars every xp cell, these with them; a delay cell gives more hold delay a cell
+# than a buffer, and the top's hold ECO of release 1.0 placed 549 HB4xp67 that routed and passed DRC and LVS
+# (run route-top-fourth). They are barred again for every later repair.
 repair_timing_helper -setup
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

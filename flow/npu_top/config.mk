@@ -48,15 +48,15 @@ export ABC_AREA = 0
 export TOP_MARGIN = 5.0
 export TOP_CHANNEL = 10.0
 export TOP_TILE_GRID = 0.048
-# The outline follows the tile's side S and is written by scripts/top_outline.py, here for S = 132.57 um.
+# The outline follows the tile's side S and is written by scripts/top_outline.py, here for S = 130.68 um.
 # The die is 2.3 times as wide as it is high. Its height is the array (2 S and one channel) with the
 # array's 5.04 um margin below and above the core, whose top is the first whole row over the array; the
 # west column is what remains of the width. The core is a whole number of rows and sites from (4.86, 4.86)
 # and reaches 1 um short of the die's east edge, so that rows stand beside the east edge of tile column 3:
 # the tie cells of its unconnected east inputs sat in the channel with 45 to 100 um of wire up the margin,
 # and their pins read 0.199 ns against the tile view's 0.05 ns limit (run route-top-sixth).
-export DIE_AREA ?= 0 0 656.19 285.3
-export CORE_AREA ?= 4.86 4.86 655.182 280.26
+export DIE_AREA ?= 0 0 647.496 281.52
+export CORE_AREA ?= 4.86 4.86 646.488 276.48
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl

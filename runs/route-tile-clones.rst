@@ -1,0 +1,106 @@
+Tile with cloned clock gates
+============================
+
+The routed tile of run route-tile-gated missed the clock slew at TT (230.9 ps against 60 ps on 5,137 of
+7,314 clock pins), because each of its 168 clock gates drove up to 80 um of clock wire with no buffer, and
+the slew on ``scan_en`` at FF (0.3457 ns against 0.32 ns on 71 pins). It also missed the 48,000-cell target by
+390 cells and the floorplan check's 52.5% utilization, and its register clock insertion (325.8 ps at SS
+against 210.7 ps in release 1.0) kept the top from closing. This run record covers the builds that answer
+those four misses. The machine of the earlier runs was replaced, so every build here starts from synthesis
+(``make tile-synth``, 3 minutes at 8 threads, the same netlist as before: 7,830 um2 of chip area in Yosys).
+
+Changes
+-------
+
+- Outline: the first two builds shrank the core from 130.41 to 129.33 um (die 131.49 um square), which held
+  the third gated build's 6,563 um2 of cells and 2,230 um2 of SRAMs at 53.0%. The second build came out of
+  global routing with 8,859 um2 (53.0% of that core) but its clock tree had been 200 um2 lighter, so the third
+  build shrank it again to 128.52 um (die 130.68 um square, 8,760 um2 at 53.0%). The top's outline follows from
+  ``scripts/top_outline.py --write``: 647.496 x 281.52 um, 2.300:1, 182,283 um2.
+- Clock gate clones (``flow/npu_tile/gate_clones.tcl``, after global placement, before the scan chains are
+  stitched): each gate's flops are split by place into parts of at most 32 flops within 40 um (half
+  perimeter), each part on a gate of its own with the gate's clock, enable and test enable.
+- Gate sizing (``cts_before.tcl``): each gate takes the smallest of ICGx2, x3, x4, x5 and x8DC whose output
+  slew at SS on the placement estimate stays within the bound; gates with trees of their own are gone.
+- Scan enable (``scan_enable.tcl``, in ``cts_after.tcl``): a net of the scan enable tree whose slowest load
+  reads over 140 ps on the placement estimate is split in two by place, with a copy of its driver.
+- Hold repair after the clock tree may use the kit's delay cells HB1xp67 to HB4xp67, which the platform's
+  don't-use list bars with every other xp cell.
+
+First build: gates halved by place
+----------------------------------
+
+The first build split a gate's flops at the median of the longer axis until each part fitted, which gave
+401 clones of 151 gates (569 gates). The sizing step measured each gate's slew with the clock net still
+unbuffered, whose 5 ns slew at the gates' clock pins swamped their own, so every gate became ICGx8DC (worst
+reading 132.0 ps). The clock tree put the 569 gates on five levels of BUFx24 with two to four gates a leaf,
+207 ps at SS from the clock pin to a gate:
+
+.. code-block:: text
+
+   clk (in)                    31.2 ps
+   clkbuf_0_clk                43.1
+   clkbuf_2_0_0_clk            37.6
+   clkbuf_3_1_0_clk            38.7
+   clkbuf_4_3__f_clk           39.8
+   clkbuf_leaf_13_clk          48.5    four loads
+   clkdly_17 (balance stage)   35.5
+   clkgate_clone_307/GCLK      35.9    ICGx8DC, six flops
+
+The balance step then put 600 delay stages on 592 of the 632 leaves, since the target was the latest leaf
+(273.8 ps) and most gates lay between 216.6 and 269.0 ps. Hold repair after the tree, with the delay cells
+allowed, found 1,835 endpoints and inserted 486 cells (2,162 buffers in run route-tile-gated). At global
+routing:
+
+=================================== ============================
+cells (no taps or fillers)          46,471
+  clock gates                       569
+  delay cells (HB)                  868
+setup at SS                         -8.82 ps, TNS -26.0 ps
+hold at FF                          +8.71 ps (margin 10 ps)
+register clock arrival at SS        mean 281.4 ps, 176.0 to 306.9 ps (SRAMs the earliest)
+worst clock pin slew, slow corner   78.1 ps (32 flops on an ICGx8DC, 32 um)
+scan enable, worst load             249.0 ps at SS
+=================================== ============================
+
+These figures are the flow's own readings in an OpenROAD session with both of the flow's corners loaded and
+the global-route parasitics; the same database read in a session with the SS Liberty alone gave at most
+31.1 ps of clock slew and 69.4 ps on the scan enables, so the two sessions disagree, and the sign-off run
+decides. The build was not routed further: the gate sizing and the tree were changed first.
+
+Second build: fewer gates, sized on their own slew, a shallower tree
+---------------------------------------------------------------------
+
+Three changes went in from the first build's readings:
+
+- Clones are found by k-means (``clone_split``): k starts at the count that 32 flops a gate need and grows
+  until every part keeps to both bounds. On the same placement this gave 495 gates where halving gave 569.
+  Tighter bounds would have cost more gates: 24 flops within 40 um gave 564, 24 within 32 um 674.
+- While the gates are sized, each gate's clock pin is given 20 ps of slew (``set_assigned_transition``), about
+  what a leaf of the tree delivers. With that, the sizes spread: 90 ICGx2, 149 ICGx3, 67 ICGx4, 5 ICGx5 and
+  185 ICGx8DC on 496 gates (328 clones), worst estimate 31.5 ps at SS against the bound of 25 ps, which only
+  the largest gate can keep for the largest parts. On a sample of twelve gates the estimate at SS read, with
+  ICGx2, ICGx5 and ICGx8DC in turn: 15.5, 13.6 and 8.6 ps for three flops; 102.4, 48.3 and 29.9 ps for 30.
+- The tree builder clusters the gates, its macro sinks, 16 to a leaf within 40 um (``CTS_ARGS``,
+  ``-macro_clustering_size 16 -macro_clustering_max_diameter 40``) in place of its default of four: the
+  gates' tree went from 171 buffers to 39.
+
+Before the balance step the gated registers read a mean of 236.5 ps at SS (205.7 to 264.5 ps), the ungated
+238.4 ps. The balance step, with one stage delay measured as the mean of the first stages (11.6 ps), then put
+1,246 stages on 518 leaves and overshot to 295 ps; sized from each leaf's own first stage it overshot to
+377.8 ps, since one stage moves its neighbours' arrivals as well. Both were stopped at the clock tree. The
+step now adds one stage a round on every leaf still more than 8 ps short of the target and measures again
+(four rounds), and the target is the 80th percentile of the register leaves (249.2 ps) instead of the latest:
+
+.. code-block:: text
+
+   cts_after: 560 leaves, target 249.2 ps (the 80th percentile of register leaves), 578 delay buffers on 395 leaves, mean stage 13.1 ps, 7 early buffers that drive tree buffers left alone, 4 rounds
+   cts_after: after balance ungated: 740 pins, mean 247.4, 226.2 to 265.4 ps at SS
+   cts_after: after balance gated: 6574 pins behind 496 gates, mean 251.7, 240.0 to 273.6 ps at SS
+   [INFO RSZ-0046] Found 2021 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1048 hold buffers.
+   worst slack max 7.20
+   worst slack min 9.76
+   Design area 8660 um^2 52% utilization.
+
+The scan enable split added 114 buffers (worst load 139.8 ps on the estimate).
