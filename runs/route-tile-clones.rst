@@ -104,3 +104,76 @@ step now adds one stage a round on every leaf still more than 8 ps short of the 
    Design area 8660 um^2 52% utilization.
 
 The scan enable split added 114 buffers (worst load 139.8 ps on the estimate).
+
+At global routing the second build read (same session as the first build's table):
+
+=================================== ============================
+cells (no taps or fillers)          46,552
+  clock gates                       496
+  delay cells (HB)                  1,048
+setup at SS                         +8.81 ps
+hold at FF                          +10.04 ps
+register clock arrival at SS        mean 255.8 ps, 126.1 to 278.6 ps
+worst clock pin slew, slow corner   86.6 ps (six flops on an ICGx2 over 33 um)
+scan enable, worst load             279.4 ps at SS
+cells, taps and SRAMs               8,859 um2, 53.0% of the 129.33 um core
+=================================== ============================
+
+The worst clock pins all sat behind small gates (five to eight flops over 27 to 38 um) that the sizing had
+left at ICGx2 or ICGx3, since their clock input had been given 20 ps where the tree's leaves delivered 47 to
+54 ps at SS. ``make tile-views`` (8 threads) routed this build with no violations, and
+``signoff run signoff/npu_tile.toml --only clocks,electrical,slack -j 4`` on it gave:
+
+.. code-block:: text
+
+   FAIL  clocks       10 of 12 items passed, 813 s        (the two that failed are pending rows with nothing left under them)
+   FAIL  electrical   13 of 14 items passed, 148 s        (the same)
+   FAIL  slack        35 of 37 items passed, 148 s
+         fail setup/func/SS: -0.004835 ns, act_w_in_tag[7] to u_router_act.g_input[3].g_fifo.u_fifo.count[1]$_SDFF_PN0_/D; 1 of 15540 endpoints
+
+   clock_slew_ps 58.634 (at most 60)   port_skew_ns 0.0209   clock_latency_ns 0.2402 (SS)
+   hold_slack_func_FF_ns 0.000139      hold_slack_func_TT_ns 0.005539
+
+So the clones brought the clock slew from 230.9 to 58.6 ps at TT and the port skew from 52.1 to 20.9 ps, and
+the scan enable split cleared the slew on ``scan_en``. The one setup miss is an input port path, which the
+final ECO had skipped: it took a path's data cells to start at a register's output. The flow read it at
+-0.89 ps after that ECO, 3.9 ps better than sign-off. The ECO now takes an input path's cells from its port
+(``final_eco.tcl``).
+
+Third build, commit 980c427 and the final ECO's input paths
+------------------------------------------------------------
+
+The third build took the 128.52 um core and gave each gate's clock input 50 ps while it was sized. It ran
+from the floorplan in a build folder of its own (``make tile-views`` at 6 threads), beside the second build's
+detailed routing; the final ECO's change for input paths went in before its final step ran. Placement cloned
+351 gates (519 in all); the sizes came out 56 ICGx2, 134 ICGx3, 123 ICGx4, 23 ICGx5 and 183 ICGx8DC. The
+balance step put 755 stages on 414 of 580 leaves in seven rounds, to a target of 263.0 ps, and hold repair
+after the tree inserted 971 cells for 1,915 endpoints (setup +5.62 ps, hold +9.08 ps at the margins). At
+global routing: setup +3.00 ps, hold +8.78 ps, 46,663 cells, worst clock pin 71.0 ps at SS, scan enable
+219.2 ps at SS, 8,867 um2. Detailed routing took 48 minutes and ended with no violations. The final ECO read
+-18.75 ps at SS before it and -3.73 ps after it, with 62 cells on setup paths and 3 on slew swapped to SLVT.
+
+``signoff run signoff/npu_tile.toml -j 8`` on this build passed every check but ``record`` (its figures
+differ from release 1.0's and the earlier build's rows) and the five pending rows of the tile, under which
+nothing failed any more:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed     fail pending/slew/*: nothing fails under the pending row
+   FAIL  slack        36 of 38 items passed     fail pending/setup/func/SS and pending/hold/*/FF: the same
+   FAIL  clocks       10 of 12 items passed     fail pending/slew/* and pending/port_skew/func/SS/clk_core: the same
+   FAIL  record       17 of 20 items passed     core_area_um2, die_area_um2, timed_endpoints
+   SIGNOFF FAIL npu_tile (not signed off): 25 passed; failed: slack, clocks, electrical, record
+
+   placed_cells 46656        cell_area_um2 6576.5     die_area_um2 17077.3 (130.68 um square)
+   utilisation_pct 53.68     power_mw 41.134          leakage_power_mw 1.4667     clock_power_mw 4.195
+   setup_slack_func_SS_ns 0.000088                    hold_slack_func_FF_ns 0.005108
+   clock_slew_ps 51.92       port_skew_ns 0.01923     clock_latency_ns 0.2488 (SS)
+   bench_mac_util_pct 89.6   mutants 96.7% and 95.0%  lines 99.66%, branches 99.62%
+   ir_drop_pct 0.673         drc_violations 0 (windows drawn)
+
+The flow's reading after its final ECO (-3.73 ps) was 3.8 ps worse than sign-off's (+0.09 ps); on the second
+build it had been 3.9 ps better. Setup at sign-off is met with no margin. ``make check-floorplan-tile-final``
+passed: 53.7% (cells 6,638 um2, macros 2,230 um2, core 16,517 um2). The routed tile's mean register insertion,
+from its views (``make tile-insertion``), is 223.5 ps at SS, 172.2 ps at TT and 142.8 ps at FF (release 1.0:
+188.0 ps at SS; run route-tile-gated: 301.5 ps).

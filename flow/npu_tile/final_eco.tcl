@@ -34,15 +34,20 @@ report_misses before
 
 # SETUP
 # Each logic cell on the data path of a setup path within the margin at SS takes the SLVT cell of its
-# footprint. The margin covers the flow's extraction, which read +1.4 ps where sign-off read -2.4 ps.
+# footprint. The margin covers the flow's extraction, which read +1.4 ps where sign-off read -2.4 ps. A path
+# from an input port counts from the port: the data path had been taken to start at a register's output only,
+# so an input path 0.89 ps short here (4.8 ps at sign-off) kept its cells (run route-tile-clones).
 set margin 8.0
 sta::redirect_string_begin
 report_checks -path_delay max -scenes slow -slack_max $margin -group_path_count 200 -endpoint_path_count 1
 set text [sta::redirect_string_end]
 set on_path {}
 set in_data 0
+set after_input_delay 0
 foreach line [split $text "\n"] {
   if {[regexp {data arrival time} $line]} { set in_data 0 }
+  if {$after_input_delay && [regexp {\s\S+ \(in\)$} $line]} { set in_data 1 }
+  set after_input_delay [regexp {input external delay} $line]
   if {![regexp {\s(\S+)/(\w+) \((\w+)\)$} $line -> inst_name pin_name master]} { continue }
   if {$pin_name in {Q QN}} { set in_data 1; continue }
   if {$in_data && [regexp {_ASAP7_75t_(L|R)$} $master] && [lsearch -exact $on_path $inst_name] < 0} {
