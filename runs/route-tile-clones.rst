@@ -8,6 +8,8 @@ the slew on ``scan_en`` at FF (0.3457 ns against 0.32 ns on 71 pins). It also mi
 against 210.7 ps in release 1.0) kept the top from closing. This run record covers the builds that answer
 those four misses. The machine of the earlier runs was replaced, so every build here starts from synthesis
 (``make tile-synth``, 3 minutes at 8 threads, the same netlist as before: 7,830 um2 of chip area in Yosys).
+The first two builds ran from the working tree with the settings described below; commit 980c427 holds the
+third build's, and commit 9f85918 its final ECO.
 
 Changes
 -------
@@ -140,7 +142,7 @@ final ECO had skipped: it took a path's data cells to start at a register's outp
 -0.89 ps after that ECO, 3.9 ps better than sign-off. The ECO now takes an input path's cells from its port
 (``final_eco.tcl``).
 
-Third build, commit 980c427 and the final ECO's input paths
+Third build, commit 9f85918
 ------------------------------------------------------------
 
 The third build took the 128.52 um core and gave each gate's clock input 50 ps while it was sized. It ran
@@ -177,3 +179,26 @@ build it had been 3.9 ps better. Setup at sign-off is met with no margin. ``make
 passed: 53.7% (cells 6,638 um2, macros 2,230 um2, core 16,517 um2). The routed tile's mean register insertion,
 from its views (``make tile-insertion``), is 223.5 ps at SS, 172.2 ps at TT and 142.8 ps at FF (release 1.0:
 188.0 ps at SS; run route-tile-gated: 301.5 ps).
+
+The routed tile by kind (``make tile-census`` on the third build; the flat netlist keeps module names on its
+registers only, so the census has no split by module):
+
+=============================== =============== =============== ===============
+routed tile                     release 1.0     route-tile-gated this build
+=============================== =============== =============== ===============
+placed cells                    59,764          48,390          46,656
+  logic                         39,714          28,963          28,986
+  buffers and inverters         8,701           7,865           7,766
+  flops                         7,368           7,314           7,314
+  hold cells                    2,685           3,202           1,048
+  clock (gates, tree, stages)   491             886             1,382
+  ties                          805             160             160
+=============================== =============== =============== ===============
+
+.. image:: img/route-tile-clones.png
+
+The routed tile of the third build (``make tile-image TILE_IMAGE=final``), 130.68 um square.
+
+With the five tile rows taken out of ``signoff/pending``, ``signoff run signoff/npu_tile.toml --record -j 3``
+(34 minutes, beside the top's build) gave ``SIGNOFF PASS npu_tile: 28 passed`` with the figures above, and
+wrote them to ``runs/signoff.csv``.

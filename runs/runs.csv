@@ -31,3 +31,6 @@ synth-tile-census,npu_tile,synth,,,,,,9200,59832,7daccf3
 cts-tile-gated-first,npu_tile,cts,4.3,,9.8,,,6874,49483,3d3ef9d
 route-tile-gated,npu_tile,signoff,-3.2,-3.2,-3.3,0,0,6563,48390,b09a95c
 route-top-gated-first,npu_top,place,6.8,0,,,,,12983,b09a95c
+route-tile-clones-first,npu_tile,grt,-8.82,-26.0,8.71,0,,,46471,uncommitted
+route-tile-clones-second,npu_tile,signoff,-4.8,-4.8,0.1,0,,,,uncommitted
+route-tile-clones,npu_tile,signoff,0.1,0,5.1,0,0,6576,46656,9f85918

@@ -5,18 +5,18 @@ npu_tile,bench_idle_start_ns,10532.7
 npu_tile,bench_load_end_ns,10474.6
 npu_tile,bench_load_start_ns,940.9
 npu_tile,bench_mac_util_pct,89.6
-npu_tile,cell_area_um2,6563.41
-npu_tile,core_area_um2,17006.8
-npu_tile,die_area_um2,17574.8
+npu_tile,cell_area_um2,6576.48
+npu_tile,core_area_um2,16517.4
+npu_tile,die_area_um2,17077.3
 npu_tile,excepted_endpoints,0
 npu_tile,exceptions,4
-npu_tile,hold_slack_ns,-0.003273
+npu_tile,hold_slack_ns,0.005108
 npu_tile,period_ns,0.909
-npu_tile,power_mw,40.6549
-npu_tile,setup_slack_ns,-0.003214
+npu_tile,power_mw,41.1341
+npu_tile,setup_slack_ns,8.8e-05
 npu_tile,synth_cells,45945
-npu_tile,timed_endpoints,31088
-npu_tile,wire_length_um,316941
+npu_tile,timed_endpoints,31790
+npu_tile,wire_length_um,312722
 npu_top,bench_cycles,10280
 npu_top,bench_idle_end_ns,11441.8
 npu_top,bench_idle_start_ns,10532.7
