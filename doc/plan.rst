@@ -380,7 +380,9 @@ synth-tile-pes3-speed). The macros take 2,230 um2 (3 x 14.63 x 6.0, 2 x 16.72 x 
 Utilization is counted as cells (taps, clock tree and repair buffers included, fill and decap not) plus macros
 over the core area, and the target is 53% on the routed tile. The first routed tile (run route-tile-pes3-141-b)
 held 7,821 um2 of cells at 141.48 um, so the outline is 139.86 um square, a whole number of rows and sites, with a
-137.70 um core (18,961 um2) that these cells and macros fill to 53%.
+137.70 um core (18,961 um2) that these cells and macros fill to 53%. Release 1.1 clocks the flops through gates and
+splits each gate by place (run route-tile-clones): its routed tile holds 6,638 um2 of cells and taps, so the
+outline is 130.68 um square with a 128.52 um core (16,517 um2), filled to 53.7%.
 
 ============================================ ========== ============ =====================
 stage                                        cells      utilization  run
@@ -394,8 +396,8 @@ The clock tree added 484 buffers and hold repair 2,454 buffers, most of them at 
 scan paths.
 
 * The routers sit at the centre and the mesh pins at the middle of each edge, act in the middle with wgt and psm
-  either side. An edge has 492 mesh pins. On every second M4 track on the west and east edges they take about
-  48.5 um of the 63.7 um between the corner banks, and on the north and south edges they use every second M5
+  either side. An edge has 492 mesh pins. On every second M4 track on the west and east edges they took about
+  48.5 um of the 63.7 um between the corner banks of release 1.0's 139.86 um tile, and on the north and south edges they use every second M5
   track.
 * The activation banks stand in the north-west and south-west corners and the partial-sum banks in the north-east
   and south-east corners. Each PE takes one quadrant around the routers, with its weight SRAM beside it. Every SRAM
@@ -403,16 +405,16 @@ scan paths.
 * ``clk`` is at the middle of the west edge, ``scan_in`` on the west edge and ``scan_out`` on the east edge.
 * Routing uses M1 to M6, and the power pins are on M6.
 
-**Top.** The tiles are placed in R0 in two rows of four, with 10.038 um channels (the first step of the 0.048 um
+**Top.** The tiles are placed in R0 in two rows of four, with 10.008 um channels (the first step of the 0.048 um
 track grid at or above 10 um, so the tiles' pins stay on track) and 5.04 um die margins. Row 0 is the southern row,
 so row 1 is north of it. ``scripts/top_outline.py`` derives the die from the tile's side, and the top's floorplan
 stops on a die that does not fit the tile.
 
-* The array is 4 * 132.57 + 3 * 10.038 = 560.39 um wide and 2 * 132.57 + 10.038 = 275.18 um high. With the
-  margins and a whole number of rows the die is 285.3 um high, and a 2.3:1 rectangle makes it 656.19 um wide
-  (187,211 um2).
-* That leaves 90.768 um west of column 0: the 5 um margin, about 75 um for the top logic and a 10 um channel. Outside
-  the PLL keep-out the column offers about 75 * 275 - 55 * 55 = 17,600 um2. Release 1.0's top took 2,313 to 2,381 um2
+* The array is 4 * 130.68 + 3 * 10.008 = 552.74 um wide and 2 * 130.68 + 10.008 = 271.37 um high. With the
+  margins and a whole number of rows the die is 281.52 um high, and a 2.3:1 rectangle makes it 647.496 um wide
+  (182,283 um2).
+* That leaves 89.712 um west of column 0: the 5 um margin, about 75 um for the top logic and a 10 um channel. Outside
+  the PLL keep-out the column offers about 75 * 271 - 55 * 55 = 17,300 um2. Release 1.0's top took 2,313 to 2,381 um2
   of cells (run route-top-seventh), so routing and the clock root have room.
 * The channels are 10 um, under the 12 um limit. They carry the links straight across between facing pins, the
   clock tree's buffers and wires, and the scan returns. The links need no pipeline register, since one register per
@@ -422,7 +424,7 @@ stops on a die that does not fit the tile.
   ``CLKOUT`` and ``LOCK`` on the PLL's east edge, toward the clock root, and ``REFCLK``, ``EN`` and ``MULT`` on
   its south edge.
 * The stream, ``stream_clk`` and scan pins (222) sit on the west edge above the keep-out. The AXI pins, ``irq`` and
-  ``rst_n`` (110) sit on the south edge between the PLL's ports and the east edge of ``u_tile_r0c0`` (x = 223.3 um),
+  ``rst_n`` (110) sit on the south edge between the PLL's ports and the east edge of ``u_tile_r0c0`` (x = 220.392 um),
   where they need about 11 um on every second M5 track. The PLL's eight ports sit on the south edge just east of the
   keep-out, 1 um apart from x = 62 um. Each has its port buffer beside it, since no cell may stand in the keep-out,
   and the buffers' outputs, the nets of the PLL's own pins, run west along an M4 gap under the PLL and up an M5 gap
@@ -433,14 +435,14 @@ stops on a die that does not fit the tile.
 =============================== ==========================================================
 object                          box (um)
 =============================== ==========================================================
-die                             (0, 0) to (656.19, 285.3)
+die                             (0, 0) to (647.496, 281.52)
 PLL keep-out                    (0, 0) to (60, 60)
 PLL body                        (10, 10) to (50, 50)
-top logic                       x 5.04 to 80.73, y 5.04 to 280.26, outside the keep-out
-``u_tile_r0c{col}``             x 90.768 + 142.608 col, y 5.04, 132.57 x 132.57
-``u_tile_r1c{col}``             x 90.768 + 142.608 col, y 147.648, 132.57 x 132.57
-vertical channels               x 80.73 + 142.608 col to 90.768 + 142.608 col
-horizontal channel              y 137.61 to 147.648
+top logic                       x 5.04 to 79.704, y 5.04 to 276.48, outside the keep-out
+``u_tile_r0c{col}``             x 89.712 + 140.688 col, y 5.04, 130.68 x 130.68
+``u_tile_r1c{col}``             x 89.712 + 140.688 col, y 145.728, 130.68 x 130.68
+vertical channels               x 79.704 + 140.688 col to 89.712 + 140.688 col
+horizontal channel              y 135.72 to 145.728
 =============================== ==========================================================
 
 Clocks
