@@ -1,0 +1,50 @@
+Top on the cloned-gate tile
+===========================
+
+The top is rebuilt for the 130.68 um tile of run route-tile-clones (commit 9f85918, with the bump lists of
+the same commit): ``make top-final-place`` on the tile's clock tree views, then ``make top-final`` on its routed
+views (12 threads). The die, tile origins and pins come from ``scripts/top_outline.py``: 647.496 x 281.52 um,
+2.300:1, 182,283 um2, channels 10.008 um, west column 89.712 um. ``flow/npu_top/bumps.tcl`` on the top's
+floorplan wrote 63 VDD and 64 VSS bumps (504 and 512 feed points) and the two VDDPLL bumps.
+
+Placement
+---------
+
+On the placed top (commit 9f85918), ``scripts/check_floorplan.py --block npu_top --stage placed`` passed every
+item: aspect 2.300, widest channel 10.008 um, eight tiles in R0, PLL origin (10, 10), no instance in the PLL
+keep-out, the keep-out's placement blockage, and 85 to 100% of it blocked on M1 to M7; 10 scan chains with 2,246
+of 2,246 scan flops. Placement ended at +17.0 ps of setup at SS.
+
+Clock tree
+----------
+
+The routed tile's views give a mean register insertion of 223.5 ps at SS (release 1.0: 188.0 ps; run
+route-top-gated-first: 301.5 ps). The top's registers are balanced to the tile pins plus that mean:
+
+.. code-block:: text
+
+   cts_after: tile pins at 638.9 ps, tile insertion 223.5 ps (mean of 7314 registers), target 862.4 ps at SS
+   cts_after: core registers (220) from 295.7 to 856.0 ps at SS with 23 delay stages
+   cts_after: array registers (1738) from 539.0 to 855.5 ps at SS with 13 delay stages
+   cts_after: axi registers (256) from 284.0 to 856.8 ps at SS with 25 delay stages
+
+The target is 105 ps earlier than on the gated tile of run route-top-gated-first (967.8 ps) and 50 ps later than
+release 1.0's (about 812 ps). After the clock tree's four-run ECO, the functional mode at SS alone read
+clk_core -7.65 ps, clk_axi +26.8 ps and clk_core_fwd +137.7 ps (the run with both corners loaded reads the
+forwarded clocks with mixed corners, -321.6 ps, as in every earlier top build).
+
+Routing
+-------
+
+After global and detailed routing, the routed ECO's clock step read, at SS in the functional mode:
+
+=============== ============== ==============
+clock group     setup at SS    hold at SS
+=============== ============== ==============
+clk_core        +28.8 ps
+clk_axi         +42.6 ps       +39.6 ps
+clk_core_fwd    +188.1 ps
+clk_axi_fwd     +841.3 ps      +68.5 ps
+=============== ============== ==============
+
+(run route-top-gated-first, before its routed ECO: clk_core -8.0 ps, clk_core_fwd -283.7 ps, clk_axi -92.3 ps).

@@ -8,47 +8,52 @@ zeros, so a PE spends its cycles only on nonzero weights.
 
 ![Routed top (run route-top-tenth): the PLL in its keep-out at the south-west corner, the top's logic and wires in the west column, the eight tiles as blocks, and the clock and link wires in the channels](runs/img/route-top-tenth.png)
 
-**Status: release 1.0 (commit 7daccf3) stands; the area recovery of release 1.1 is under way on this branch and
-is not signed off.** The figures below are release 1.0's; the section on release 1.1 at the end of this page gives
-what the recovery has measured so far. In release 1.0, the tile is signed off and the top is not. The RTL is frozen (runs/rtl-freeze.rst), with four changes since
-freeze, each with its report. Both levels were built in run route-top-tenth from the committed files in a fresh
-clone with an empty build folder: the tile and the top by `make tile-views` and `make top-final` at commit 2cafae3,
-then the routed ECO's final step of commit cb41e9c on the top's shift-step database with the recipe's own commands.
-The tile gave `SIGNOFF PASS npu_tile` with the release bars, 29 checks passed. The top gave `SIGNOFF OPEN npu_top`
-with 28 checks passed and one open, the mutants (25 of 30 against 26), which stay in the pending list. Setup at SS,
-hold at every corner in both modes, electrical (slew), IR (`VDD` 1.735%), clocks, routing, LVS and DRC on the windows
-drawn pass at the top, and flat timing across both levels passes. DRC ran on the windows that the tool draws, not on
-the whole die. Release 1.0 is described at the end of this page.
+**Status: release 1.0 (commit 7daccf3) stands; release 1.1, the area recovery, is under way on this branch.** Its tile
+is signed off: `signoff run signoff/npu_tile.toml --record` gave `SIGNOFF PASS npu_tile: 28 passed` on the routed
+tile of run route-tile-clones (commit 9f85918), with 46,656 placed cells against release 1.0's 59,764, a 130.68 um
+die against 139.86 um, and 41.1 mW against 51.0 mW at SS. The top is being rebuilt on that tile and is not yet
+signed off in release 1.1, and `make signoff RELEASE=1` has not been run on it; the release 1.1 figures of the
+table below are the tile's, and the top's rows give release 1.0's. In release 1.0 the tile is signed off and the top
+is not (its mutants, 25 of 30 against 26, the one open item). The RTL and the testbench are those of release 1.0:
+the recovery changed only the flow.
 
 ## Targets and measured results
 
-| target | specification | measured | run (record in `runs/`) | commit |
-|---|---|---|---|---|
-| core clock, tile, setup at SS with 5% OCV | 909 ps | +5.2 ps routed and extracted (port paths; +12.0 ps inside), sign-off; the same on the tile rebuilt from commit 2cafae3 | route-tile-pes3-140, route-top-tenth | 0c85a25, 2cafae3 |
-| hold, tile | no violation | +3.1 ps at FF, sign-off | route-tile-pes3-140, route-top-tenth | 0c85a25, 2cafae3 |
-| tile utilization | 53% on the routed tile | 52.9% routed (cells 7,804 um2, SRAMs 2,230 um2, core 18,961 um2), outline 19,561 um2 against at most 19,600 | route-tile-pes3-140, route-top-tenth, `make check-floorplan-tile-final` | 0c85a25, 2cafae3 |
-| core clock, top, setup at SS | 909 ps | met: +8.5 ps routed and extracted (`u_ingress_wgt.inject_tag[22]` into `u_tile_r1c0`; the stream inputs +19.0 ps, `ofm_out_ready`), sign-off | route-top-tenth | cb41e9c |
-| hold, top | no violation | met at every register, port and tile pin in both modes at SS, TT and FF (functional +9.7, +6.4 and +6.0 ps; shift +21.4, +20.8 and +8.2 ps), sign-off | route-top-tenth | cb41e9c |
-| stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | sdc check passed; input and output setup and hold met in both modes; in the shift mode both forwarded clocks are generated clocks on their ports | route-top-tenth | cb41e9c |
-| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 563.1 to 599.4 ps at SS (36.3 ps skew; the column-1 tiles early) and 334.6 to 364.5 ps at FF; core port registers 799.3 to 828.1 ps at SS (mean 811.9 ps), balanced to the routed tile's measured mean insertion (188.0 ps at SS); clocks check passed | route-top-tenth, `make clock-report-top` | cb41e9c |
-| tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed, drc passed on the 40 of 196 windows drawn, and on 40 others with `--seed 2` | route-tile-pes3-140, route-top-tenth | 0c85a25, 2cafae3 |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations, routing check passed; lvs passed; drc passed on the 414 of 2,070 windows drawn, and on 414 others with `--seed 2` | route-top-tenth | cb41e9c |
-| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 chains a tile (7,368 flops), 10 at the top (8 through the tiles and the top's own two); shift simulation through both routed levels passed and failed on a broken copy | route-top-tenth, `make scan-shift-tile scan-shift-top` | cb41e9c |
-| MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | bench `+test=workload` | a71a4dc |
-| broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | `make whitebox` | ceb82a1 |
-| top aspect ratio and area | 2.3:1, at most 207,500 um2 | 689.724 x 299.88 um, 2.300:1, 206,834 um2 | route-top-tenth | cb41e9c |
-| channels between tiles | at most 12 um | 10.044 um | route-top-tenth, `make check-floorplan-top-final` | cb41e9c |
-| SLVT share | at most 32% | tile 11.0%, top 12.2%, whole die 11.0% (routed) | route-top-tenth, `make vt-share` | cb41e9c |
-| cells | about 206,000 | 496,852 routed (tile 59,764, top 18,740), a listed miss | route-top-tenth, `make vt-share` | miss, listed |
-| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS at 51.0 mW; top 1.735% VDD, 1.383% VSS, VDDPLL 0.475%, with the tiles' 408 mW counted | route-top-tenth, `make ir-report-tile ir-report-top` | 2cafae3, cb41e9c |
-| idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.22% (9.658 of 184.88 mW) | route-top-tenth, `make idle-power-tile idle-power-top` | cb41e9c |
-| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | route-top-tenth | 2cafae3, cb41e9c |
-| mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26) and 15 of 20, a listed miss; no port shows the five survivors (runs/mutants-top.rst) | route-top-tenth, mutants-top | 2cafae3, cb41e9c |
-| flat timing across both levels | setup and hold met | met: setup at SS +18 ps (top into a tile +18 ps, tile into the top +81 ps); hold at SS +10 ps and at FF +3 ps in the functional mode, +17 ps and +3 ps in the shift mode | route-top-tenth, `make flat-timing` | cb41e9c |
+Release 1.0 figures come from run route-top-tenth (tile as in route-tile-pes3-140) at commits 0c85a25, 2cafae3 and
+cb41e9c; release 1.1 figures from run route-tile-clones at commit 9f85918. "Not built" marks a release 1.1 figure
+whose run has not been made yet.
 
-The cell count is about twice the plan's. The flop scratchpads of the PE have the planned sizes and ports, but their
-two write and four read ports map to about 13,000 cells a PE in ASAP7. Three PEs a tile, the lowest count the
-specification accepts, was chosen from the first synthesis (runs/synth-tile-first.rst).
+| target | specification | release 1.0 | release 1.1 | run (record in `runs/`) |
+|---|---|---|---|---|
+| core clock, tile, setup at SS with 5% OCV | 909 ps | +5.2 ps routed and extracted, sign-off | +0.09 ps (an input port path into the act router), sign-off | route-tile-pes3-140; route-tile-clones |
+| hold, tile | no violation | +3.1 ps at FF, sign-off | +5.1 ps at FF, +5.8 ps at SS, sign-off | route-tile-pes3-140; route-tile-clones |
+| tile placed cells | at most 48,000 (20% under release 1.0) | 59,764 | 46,656 (logic 28,986, buffers 7,766, flops 7,314, hold cells 1,048, clock 1,382, ties 160) | route-tile-pes3-140; route-tile-clones, `make tile-census` |
+| tile die area | below release 1.0 | 139.86 um square, 19,561 um2 | 130.68 um square, 17,077 um2 | route-tile-pes3-140; route-tile-clones |
+| tile power at SS, full load | below release 1.0 | 51.0 mW (clock 8.30 mW) | 41.13 mW (clock 4.20 mW) | route-tile-pes3-140; route-tile-clones |
+| tile leakage at SS | below release 1.0 | 1.729 mW | 1.467 mW | route-tile-pes3-140; route-tile-clones |
+| tile utilization | 53% on the routed tile | 52.9% (cells 7,804 um2, SRAMs 2,230 um2, core 18,961 um2) | 53.7% (cells 6,638 um2, SRAMs 2,230 um2, core 16,517 um2) | route-tile-pes3-140; route-tile-clones, `make check-floorplan-tile-final` |
+| tile clock | clock-pin slew at most 60 ps at TT; port registers within 45.45 ps of the mean | met; register insertion 188.0 ps at SS | 51.9 ps slew, port skew 19.2 ps; register insertion 223.5 ps at SS | route-tile-pes3-140; route-tile-clones, `make tile-insertion` |
+| core clock, top, setup at SS | 909 ps | +8.5 ps routed and extracted, sign-off | not built | route-top-tenth |
+| hold, top | no violation | met in both modes at SS, TT and FF (functional +9.7, +6.4, +6.0 ps; shift +21.4, +20.8, +8.2 ps), sign-off | not built | route-top-tenth |
+| stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | met in both modes | not built | route-top-tenth |
+| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 563.1 to 599.4 ps at SS; core port registers 799.3 to 828.1 ps | not built | route-top-tenth, `make clock-report-top` |
+| tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc passed on 40 of 196 windows drawn, and 40 others with `--seed 2` | 0 overflow, 0 router violations; lvs passed; drc passed on the 40 of 196 windows drawn | route-tile-pes3-140; route-tile-clones |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc passed on 414 of 2,070 windows drawn, and 414 others with `--seed 2` | not built | route-top-tenth |
+| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 a tile (7,368 flops), 10 at the top; shift simulation through both levels passed and failed on a broken copy | 4 a tile (7,314 flops, 1,828 or 1,829 a chain); the tile's shift simulation passed and failed on a broken copy; the top's not built | route-top-tenth; route-tile-clones, `make scan-shift-tile` |
+| MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | 89.6% (the same RTL; the bench of the tile's sign-off run) | bench `+test=workload` |
+| broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | the same RTL; `make whitebox` passed in CI | `make whitebox` |
+| top aspect ratio and area | 2.3:1, at most 207,500 um2 | 689.724 x 299.88 um, 2.300:1, 206,834 um2 | 647.496 x 281.52 um, 2.300:1, 182,283 um2; the placed top passed `check_floorplan.py --stage placed` | route-top-tenth; route-top-clones |
+| channels between tiles | at most 12 um | 10.044 um | 10.008 um (placed) | route-top-tenth; route-top-clones |
+| SLVT share | at most 32% | tile 11.0%, top 12.2%, whole die 11.0% | tile 8.2% (3,826 of 46,656); top not built | route-top-tenth; route-tile-clones, `scripts/vt_share.py` |
+| cells | about 206,000 | 496,852 (tile 59,764, top 18,740), a listed miss | tiles 373,248 (8 x 46,656); top not built | route-top-tenth; route-tile-clones |
+| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS; top 1.735% VDD, 1.383% VSS, VDDPLL 0.475% | tile 0.673% VDD, 0.667% VSS at 41.1 mW; top not built | route-top-tenth; route-tile-clones, `make ir-report-tile` |
+| idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.22% | tile 6.44% (0.739 of 11.475 mW); die not built | route-top-tenth; route-tile-clones, `make idle-power-tile` |
+| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | tile 99.66% and 99.62% (the same RTL and bench) | route-top-tenth; route-tile-clones |
+| mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26), a listed miss | tile 29 of 30 and 19 of 20 (rerun in the tile's sign-off); top not run | route-top-tenth; route-tile-clones |
+| flat timing across both levels | setup and hold met | met: setup +18 ps at SS, hold +3 ps at FF | not built | route-top-tenth, `make flat-timing` |
+
+The idle share rose from 4.65% to 6.44% because the clock gates took load power out: the tile's standard cells
+draw 11.5 mW under the workload against 22.3 mW in release 1.0, and 0.74 mW idle against 1.04 mW.
 
 ## Repository
 
@@ -82,8 +87,9 @@ It runs `signoff lock`, the project's own check self-tests (floorplan, SLVT shar
 timing), the unit benches, the white-box broadcast and four-state reset simulations, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the tile through global placement with its floorplan and scan
 targets, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The simulations and the
-layout steps run in two lanes side by side; a fresh clone of commit 924bdf7 (release 1.1 in progress) passed all 16 steps in 17
-minutes on this machine at `THREADS=4`, with an empty environment but for `PATH` and `HOME`.
+layout steps run in two lanes side by side; a fresh clone of commit f1a3fde (release 1.1 in progress) passed all 16 steps in 24
+minutes on this machine at `THREADS=3`, beside a 12-thread top build, with an empty environment but for `PATH` and
+`HOME`; commit 924bdf7 passed them in 17 minutes at `THREADS=4` on an idle machine.
 
 `make signoff` builds both levels from a clean checkout to GDS (the routed tile and its views, then the top against
 them), runs the sign-off command on each and then the project's own checks, and fails if any of them failed;
@@ -120,41 +126,30 @@ windows on the tenth top (run route-top-tenth), so at most 80 of 196 and 828 of 
 ## Release 1.1, in progress
 
 Release 1.1 takes area out of both levels without changing what the block does. The RTL and the testbench are
-those of release 1.0. So far only the flow has changed:
+those of release 1.0; only the flow has changed:
 
 - The tile is synthesized flat by its own script (`flow/npu_tile/synth.tcl`), and Yosys `clockgate` puts a clock
   gate in front of each group of at least 8 flops that share an enable, in place of the hold multiplexers that the
-  kit's enable-less flops need. The gates' test enables are on `scan_en`. Synthesis drops from 59,832 to 45,952
-  cells (runs/synth-tile-census.rst).
-- After the clock tree, every gate's or ungated leaf's registers are balanced to the latest register leaf by
-  buffers in front of its clock input, the SRAMs join only the ungated tree, and the scan chains are ordered by
-  clock net. The constant output buses share one tie each (runs/cts-tile-gated.rst).
-- The tile's outline follows its new area (132.57 um square, core 130.41 um), and the top's die follows the
-  tile (`scripts/top_outline.py`): 656.19 x 285.3 um, 2.300:1, channels 10.038 um, west column 90.768 um.
+  kit's enable-less flops need. The gates' test enables are on `scan_en`. Synthesis drops from 59,832 to 45,945
+  cells (runs/synth-tile-census.rst). The constant output buses share one tie each.
+- After global placement each gate is cloned by place, at most 32 flops within 40 um a gate
+  (`flow/npu_tile/gate_clones.tcl`), and the scan chains are stitched by clock net. Before the clock tree each
+  gate is sized on its own output slew and drives its flops as a leaf, with no buffer below it; the tree builder
+  clusters the gates 16 to a leaf. After it, leaves more than 8 ps ahead of the 80th percentile of the register
+  leaves get delay stages, a round at a time, the SRAMs are clocked one level up, the scan enable tree is split
+  where its nets are slow (`flow/npu_tile/scan_enable.tcl`), and hold is repaired with the kit's HB delay cells
+  allowed (runs/route-tile-clones.rst).
+- The final ECO's threshold swaps now take an input port path's cells as well as a register path's.
+- The outline follows the new area: the tile is 130.68 um square (128.52 um core), and the top's die follows the
+  tile (`scripts/top_outline.py`): 647.496 x 281.52 um, 2.300:1, channels 10.008 um, west column 89.712 um, with
+  63 VDD and 64 VSS bumps written by `flow/npu_top/bumps.tcl`.
 
-The tile's clock gates now drive their flops as leaves of the tree where the flops lie within 80 um, and the SRAMs
-are clocked one tree level higher (runs/route-tile-gated.rst). `make tile-views` and `signoff run
-signoff/npu_tile.toml --record` on that build (commit b09a95c) gave `SIGNOFF FAIL npu_tile: 25 passed; failed:
-slack, clocks, electrical`, all listed in `signoff/pending`:
+Between release 1.0 and this build, the routed tile went through two builds that missed (run route-tile-gated:
+48,390 cells, clock slew 230.9 ps at TT from gates driving up to 80 um of unbuffered clock wire, `scan_en` slew
+at FF) and three cloned-gate builds (run route-tile-clones), the third of which is signed off. The top was placed
+on the 130.68 um tile's clock tree views and is being routed against its routed views (run route-top-clones).
 
-| routed tile | release 1.0 (route-tile-pes3-140, route-top-tenth) | release 1.1 so far (route-tile-gated) |
-|---|---|---|
-| placed cells | 59,764 | 48,390 (target at most 48,000, missed by 390) |
-| cell area | 7,736 um2 | 6,563 um2 |
-| die | 139.86 um square, 19,561 um2 | 132.57 um square, 17,575 um2 |
-| utilization | 52.9% | 52.1%, under the floorplan check's 52.5% |
-| full-load power at SS | 51.0 mW | 40.7 mW |
-| leakage at SS | 1.729 mW | 1.494 mW |
-| setup at SS | +5.2 ps | -3.2 ps on 1 endpoint |
-| hold at FF | +3.1 ps | -3.3 ps on 3 endpoints |
-| clock slew at TT | met | 230.9 ps against 60 ps on 5,137 of 7,314 clock pins |
-| register clock insertion at SS | 210.7 ps | 325.8 ps |
-| MAC slots busy (bench) | 89.6% | 89.6% |
-| mutants, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-
-Equivalence with the RTL, LVS, DRC on the windows drawn, IR drop and the bench pass on that tile. The clock slew
-comes from the unbuffered gated clock nets, and the slew on `scan_en` from the gates' test enables. The top was
-placed on the new die with its floorplan and keep-out checks passing, then routed against this tile, where it misses
-setup by up to 284 ps at SS on the forwarded-clock outputs, because the tile's longer insertion delays the top's
-register clocks (runs/route-top-gated-first.rst). Neither level is signed off in this release, and `make signoff
-RELEASE=1` has not been run on it.
+Not done in release 1.1: the top's sign-off, `make flat-timing` and the top's own checks on the new die, `make
+handoff` and `make check-views`, and `make signoff RELEASE=1` in a fresh clone. No change to the
+microarchitecture was made (the scratchpad ports and router buffers that the area census located stay as in release
+1.0), so no design review or RTL freeze row was needed; the cell target was met by the flow alone.
