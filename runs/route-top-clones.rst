@@ -41,10 +41,12 @@ After global and detailed routing, the routed ECO's clock step read, at SS in th
 =============== ============== ==============
 clock group     setup at SS    hold at SS
 =============== ============== ==============
-clk_core        +28.8 ps
+clk_core        +28.8 ps       -44.6 ps
 clk_axi         +42.6 ps       +39.6 ps
-clk_core_fwd    +188.1 ps
+clk_core_fwd    +188.1 ps      -8.9 ps
 clk_axi_fwd     +841.3 ps      +68.5 ps
 =============== ============== ==============
+
+Hold is repaired by the route step that follows, with both corners loaded.
 
 (run route-top-gated-first, before its routed ECO: clk_core -8.0 ps, clk_core_fwd -283.7 ps, clk_axi -92.3 ps).
