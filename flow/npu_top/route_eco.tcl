@@ -376,9 +376,23 @@ if {$step eq "final"} {
     -verbose
 }
 # Hold repair keeps setup slack above the setup margin, so that no hold buffer makes a setup miss.
+# In the final step the resizer stopped with RSZ-3017 (insertBufferBeforeLoad failed on u_tile_r1c3/rst_n,
+# run route-top-clones), so there the nets into the tiles' rst_n pins are held out of hold repair; the route,
+# ports and shift steps before it repair them.
+if {$step eq "final"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "npu_tile"} { continue }
+    set reset_net [[$inst findITerm rst_n] getNet]
+    if {$reset_net ne "NULL"} { lappend held_resets $reset_net; $reset_net setDoNotTouch 1 }
+  }
+}
 if {$step in {place route ports shift final}} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 10 \
     -verbose
+}
+if {[info exists held_resets]} {
+  foreach reset_net $held_resets { $reset_net setDoNotTouch 0 }
+  utl::report "route_eco final: [llength $held_resets] tile reset nets held out of hold repair"
 }
 
 # CLOCK TAPS
