@@ -51,9 +51,11 @@ Hold is repaired by the route step that follows, with both corners loaded.
 
 (run route-top-gated-first, before its routed ECO: clk_core -8.0 ps, clk_core_fwd -283.7 ps, clk_axi -92.3 ps).
 
-The routed ECO's route, ports and shift steps ran to their end. Its final step stopped in hold repair with
-``[ERROR RSZ-3017] insertBufferBeforeLoad: Failed to insert buffer before load for load pin 'u_tile_r1c3/rst_n'``,
-after reading, before its repairs, setup at SS of -10.1 ps and hold at FF of +1.5 ps. The final step now holds
-the nets into the tiles' ``rst_n`` pins out of its hold repair (``route_eco.tcl``); it and the recipe's later
-commands (fill, the flow's route and finish steps, GDS, the final ECO) were run again by hand with the recipe's
-own arguments on the shift step's database, and the build's stamp was written again for the changed script.
+The routed ECO's route, ports and shift steps ran to their end. Its final step stopped in its slew repair
+with ``[ERROR RSZ-3017] insertBufferBeforeLoad: Failed to insert buffer before load for load pin
+'u_tile_r1c3/rst_n'``, after reading, before its repairs, setup at SS of -10.1 ps and hold at FF of +1.5 ps.
+The slew repair splits a net whose driver has no larger size, and named the moved loads to ``insert_buffer``;
+where every load moves, as on the one-load net into that tile's ``rst_n``, it now names only the net
+(``route_eco.tcl``). The final step and the recipe's later commands (fill, the flow's route and finish steps, GDS,
+the final ECO) were run again by hand with the recipe's own arguments on the shift step's database, and the
+build's stamp was written again for the changed script.

@@ -267,9 +267,16 @@ proc repair_slew {label} {
           }
         }
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        insert_buffer -buffer_cell $master -net [$net getName] -location $location \
-          -load_pins [lmap iterm $moved { sta::find_pin [$iterm getName] }] \
-          -buffer_name slewsplit_$index -net_name slewnet_$index
+        if {[llength $moved] == [llength $loads]} {
+          # Every load moves: the repeater takes the whole net. Named by its load pins instead, a net with one
+          # load, a tile's rst_n pin, stopped the resizer with RSZ-3017 (run route-top-clones).
+          insert_buffer -buffer_cell $master -net [$net getName] -location $location \
+            -buffer_name slewsplit_$index -net_name slewnet_$index
+        } else {
+          insert_buffer -buffer_cell $master -net [$net getName] -location $location \
+            -load_pins [lmap iterm $moved { sta::find_pin [$iterm getName] }] \
+            -buffer_name slewsplit_$index -net_name slewnet_$index
+        }
         # The pins moved to the new net are not judged again in this call.
         foreach iterm $moved { lappend split_nets [[$iterm getNet] getName] }
         utl::report "route_eco $label: [$net getName] of [$inst getName] ($master), [format %.1f $distance] um from its loads' centroid: [llength $moved] of [llength $loads] loads moved to a second $master at ([format %.1f [lindex $location 0]], [format %.1f [lindex $location 1]]) for $name"
@@ -376,23 +383,9 @@ if {$step eq "final"} {
     -verbose
 }
 # Hold repair keeps setup slack above the setup margin, so that no hold buffer makes a setup miss.
-# In the final step the resizer stopped with RSZ-3017 (insertBufferBeforeLoad failed on u_tile_r1c3/rst_n,
-# run route-top-clones), so there the nets into the tiles' rst_n pins are held out of hold repair; the route,
-# ports and shift steps before it repair them.
-if {$step eq "final"} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "npu_tile"} { continue }
-    set reset_net [[$inst findITerm rst_n] getNet]
-    if {$reset_net ne "NULL"} { lappend held_resets $reset_net; $reset_net setDoNotTouch 1 }
-  }
-}
 if {$step in {place route ports shift final}} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 10 \
     -verbose
-}
-if {[info exists held_resets]} {
-  foreach reset_net $held_resets { $reset_net setDoNotTouch 0 }
-  utl::report "route_eco final: [llength $held_resets] tile reset nets held out of hold repair"
 }
 
 # CLOCK TAPS
