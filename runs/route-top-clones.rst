@@ -56,6 +56,14 @@ with ``[ERROR RSZ-3017] insertBufferBeforeLoad: Failed to insert buffer before l
 'u_tile_r1c3/rst_n'``, after reading, before its repairs, setup at SS of -10.1 ps and hold at FF of +1.5 ps.
 The slew repair splits a net whose driver has no larger size, and named the moved loads to ``insert_buffer``;
 where every load moves, as on the one-load net into that tile's ``rst_n``, it now names only the net
-(``route_eco.tcl``). The final step and the recipe's later commands (fill, the flow's route and finish steps, GDS,
+(``route_eco.tcl``). That net is a held channel net (``channel_nets.tcl``), on which the resizer refused the
+insertion in turn (RSZ-3003), so the net and its driver are released for it and the net and its new repeater
+held again. The step then went on:
+
+.. code-block:: text
+
+   route_eco final: channel_tile_reset_n_7_c3_net of channel_tile_reset_n_7_c3 (BUFx16f_ASAP7_75t_L), 8.2 um from its loads' centroid: 1 of 1 loads moved to a second BUFx16f_ASAP7_75t_L at (511.8, 145.7) for u_tile_r1c3/rst_n
+   route_eco final: 2 cells sized up or added for slew
+   route_eco final: 35 of 89 hold buffers taken off paths under the setup margin at SS The final step and the recipe's later commands (fill, the flow's route and finish steps, GDS,
 the final ECO) were run again by hand with the recipe's own arguments on the shift step's database, and the
 build's stamp was written again for the changed script.

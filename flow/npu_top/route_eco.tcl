@@ -269,9 +269,23 @@ proc repair_slew {label} {
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         if {[llength $moved] == [llength $loads]} {
           # Every load moves: the repeater takes the whole net. Named by its load pins instead, a net with one
-          # load, a tile's rst_n pin, stopped the resizer with RSZ-3017 (run route-top-clones).
+          # load, a tile's rst_n pin, stopped the resizer with RSZ-3017 (run route-top-clones). A held channel
+          # net (channel_nets.tcl) is released for the insertion, and the net and its new repeater are held.
+          set held_net [$net isDoNotTouch]
+          set held_driver [$inst isDoNotTouch]
+          $net setDoNotTouch 0
+          $inst setDoNotTouch 0
           insert_buffer -buffer_cell $master -net [$net getName] -location $location \
             -buffer_name slewsplit_$index -net_name slewnet_$index
+          $net setDoNotTouch $held_net
+          $inst setDoNotTouch $held_driver
+          set repeater_output [[[lindex $moved 0] getNet] getFirstOutput]
+          if {$repeater_output eq "NULL" || [$repeater_output getInst] eq $inst} {
+            error "route_eco $label: no repeater on [$net getName]"
+          }
+          set repeater [$repeater_output getInst]
+          $repeater setDoNotTouch $held_net
+          [[$repeater findITerm Y] getNet] setDoNotTouch $held_net
         } else {
           insert_buffer -buffer_cell $master -net [$net getName] -location $location \
             -load_pins [lmap iterm $moved { sta::find_pin [$iterm getName] }] \
