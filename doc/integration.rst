@@ -9,6 +9,13 @@ receives. The ports, registers and protocols are specified in the interface note
 The measured figures below come from run route-top-tenth, which built both levels from the committed files in a
 fresh clone. Its tile gave the figures of run route-tile-pes3-140 again.
 
+Release 1.1 (in progress) keeps every port, clock, mode, budget and supply of these notes, and shrinks the outline:
+the die is 647.496 x 281.52 um (2.300:1, 182,283 um2) around eight 130.68 um tiles with 10.008 um channels, and
+the bumps keep their 50 um pitch (63 ``VDD``, 64 ``VSS`` and the two ``VDDPLL`` bumps). The stream and scan pins
+stay on the west edge above the PLL keep-out, and the AXI pins, ``irq`` and ``rst_n`` on the south edge up to the
+east edge of ``u_tile_r0c0``, now at x = 220.392 um (run route-top-clones, placed). The figures below stay release
+1.0's until the release 1.1 top has been signed off; the release 1.1 tile's figures are in the README.
+
 Clocks
 ------
 
