@@ -67,3 +67,55 @@ held again. The step then went on:
    route_eco final: 35 of 89 hold buffers taken off paths under the setup margin at SS The final step and the recipe's later commands (fill, the flow's route and finish steps, GDS,
 the final ECO) were run again by hand with the recipe's own arguments on the shift step's database, and the
 build's stamp was written again for the changed script.
+
+Sign-off
+--------
+
+``signoff run signoff/npu_top.toml -D tile_views=build/npu_tile/views/routed -j 14`` on the routed top (its
+checks as far as they had run when this record was written):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  ir           3 of 3 items passed
+   PASS  routing, rtl, equiv, crossings, bench, gatesim, power, constrained, exceptions, sdc, coverage, grid, macros
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 7 pins over; worst scan_en_tree_1_133468/A 0.3824 ns (at most 0.32), u_tile_r1c2/psm_w_in_data[25] 0.06741 ns (at most 0.05)
+         (TT and FF: scan_en_tree_1_133468/A alone, 0.367 and 0.3608 ns; the shift mode the same)
+   FAIL  lvs          6 of 7 items passed
+         fail shorts: 128 shorts: in_data[6016] to in_data[6017] to in_data[6018] to in_data[6019], ... and 123 more
+
+The worst paths in the run's timing reports: functional setup +18.7 ps at SS, +129.9 ps at TT, +191.6 ps at FF;
+functional hold +11.5 ps at SS, +5.1 ps at TT, +2.5 ps at FF; shift hold +21.3, +19.3 and +7.9 ps.
+
+The LVS shorts come from the tile, not the top: ``in_data[6016]`` to ``[6019]`` join bits of
+``u_tile_r0c1``'s ``act_w_out_data``, a constant output bus, to ``u_tile_r0c0``'s unread ``act_e_in_data``. The
+tile's shared ties (``share_ties.tcl``) drive several bits of such a bus from one tie net, so the tile's layout
+joins pins that the top's netlist keeps apart; the tile's own LVS compares against its own netlist, in which
+they are one net, and passes. Each tile port bit needs its own tie; that change and the tile and top builds
+after it were not made in this run. Both misses stand in ``signoff/pending``.
+
+Project checks on the routed top (run by hand on ``build/npu_top/final.odb`` and its netlist, since ``make``
+would have rebuilt the top: the routed ECO script is a placement input, and it changed after placement):
+
+- ``check_floorplan.py --stage routed``: 0 failed (aspect 2.300, channels 10.008 um).
+- ``check_keepout.tcl``: KEEPOUT PASS.
+- ``scripts/vt_share.py``: tile 8.2%, top 11.6% (2,160 of 18,646 cells), whole die 8.4% of 391,894 cells.
+- ``make scan-shift-top``: scan shift passes on the top and fails on a broken chain.
+- ``make clock-report-top``: tile pins 549.3 to 579.7 ps at SS (30.4 ps of skew) and 332.4 to 353.3 ps at FF;
+  core port registers 779.8 to 806.1 ps at SS (mean 791.8 ps), AXI port registers 819.8 to 828.9 ps.
+- ``make flat-timing``: FAIL. Its first run stopped in every session with ``parasitics annotate less than the
+  netlist (tile 104, top 0 drivers)``: the 104 drivers are tie cells on the tiles' constant output ports that the
+  top leaves open (13 a tile), whose nets reach no load. The check now passes over a driver whose timing-graph
+  vertex has no fanout edge (``scripts/flat_timing.tcl``); ``make flat-timing-selftest`` still fails all 11 of its
+  faulty cases, among them the tile net cut from the SPEF and the tile port net cut from it. The second run then
+  stopped on unconstrained endpoints: 638 in the tiles in the functional mode (scan inputs such as
+  ``u_tile_r0c3/g_pe[1].u_pe.psum_entry[0][19]$_DFFE_PP_/SI``) and 66,288 in the shift mode (66,280 in the
+  tiles). The tiles' flops are now behind clock gates, and OpenSTA passes no rising edge through an ICG whose
+  test enable is held at 1, as the shift mode holds ``scan_en``; sign-off times those registers itself. The
+  flat check has no answer for the gated tile yet, so flat timing across both levels stays unmeasured in
+  release 1.1.
+
+Not run on this top: idle power, IR report per net, coverage as its own target, ``make top-views``, ``make
+handoff``, ``make check-views``, and the sign-off run's ``--record``.

@@ -125,7 +125,7 @@ proc owner {name} {
   return top
 }
 
-set missing [dict create tile 0 top 0 excused 0]
+set missing [dict create tile 0 top 0 excused 0 loadless 0]
 set section ""
 foreach line [split $annotation \n] {
   if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
@@ -138,6 +138,19 @@ foreach line [split $annotation \n] {
     # A pin without a net (a tree's dummy load) reads as NULL.
     set net [get_nets -quiet -of_objects $pin]
     if {$net in {"" NULL}} continue
+    # A driver whose net reaches no load, such as a tie on a tile output that the top leaves open, times
+    # nothing; the tile's SPEF names that net by its port, which the flat session does not match.
+    # The timing graph is flat, so a driver's wire edges reach its loads across the levels.
+    if {[get_property $pin direction] eq "output"} {
+      set vertex [lindex [$pin vertices] 0]
+      set edges [$vertex out_edge_iterator]
+      set fanout [$edges has_next]
+      $edges finish
+      if {!$fanout} {
+        dict incr missing loadless
+        continue
+      }
+    }
   } elseif {[llength [get_ports -quiet $name]]} {
     # An input port that nothing reads drives no load. Its net has the port's name.
     set net [get_nets -quiet $name]
@@ -154,7 +167,7 @@ foreach line [split $annotation \n] {
   if {[dict get $missing $level] < 20} { puts "unannotated $section $name" }
   dict incr missing $level
 }
-puts "annotation: tile drivers missing [dict get $missing tile], top drivers missing [dict get $missing top], excused [dict get $missing excused]"
+puts "annotation: tile drivers missing [dict get $missing tile], top drivers missing [dict get $missing top], excused [dict get $missing excused], drivers of no load [dict get $missing loadless]"
 if {[dict get $missing tile] || [dict get $missing top]} {
   stop "parasitics annotate less than the netlist (tile [dict get $missing tile], top [dict get $missing top] drivers)"
 }
