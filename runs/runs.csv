@@ -34,3 +34,4 @@ route-top-gated-first,npu_top,place,6.8,0,,,,,12983,b09a95c
 route-tile-clones-first,npu_tile,grt,-8.82,-26.0,8.71,0,,,46471,uncommitted
 route-tile-clones-second,npu_tile,signoff,-4.8,-4.8,0.1,0,,,,uncommitted
 route-tile-clones,npu_tile,signoff,0.1,0,5.1,0,0,6576,46656,9f85918
+route-top-clones,npu_top,signoff,18.7,,2.5,0,,,18646,4314e1c
