@@ -71,8 +71,14 @@ build's stamp was written again for the changed script.
 Sign-off
 --------
 
-``signoff run signoff/npu_top.toml -D tile_views=build/npu_tile/views/routed -j 14`` on the routed top (its
-checks as far as they had run when this record was written):
+``signoff run signoff/npu_top.toml -D tile_views=build/npu_tile/views/routed -j 14`` on the routed top (55 minutes,
+started with only the mutants row in ``signoff/pending``) ended ``SIGNOFF FAIL npu_top (not signed off): 26 passed;
+failed: lvs, electrical, record; open: mutants``. The record check compares with release 1.0's row, whose die,
+core, power and wire length this build undercuts; the run was not recorded. DRC passed on the 377 of the die's
+1,885 windows drawn. Mutants: 25 of 30 (83.3%, bar 85%) and 15 of 20 in control logic, the listed miss of release
+1.0. Figures: 18,646 placed cells, 2,361 um2 of cells, die 182,283 um2, 338.39 mW for the whole block at SS
+(release 1.0: 417.27 mW), top leakage 0.346 mW, IR drop 1.532%, clock slew 39.5 ps at TT, port skew 63.6 ps,
+lines 99.41% and branches 98.78%. The checks:
 
 .. code-block:: text
 

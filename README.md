@@ -12,8 +12,10 @@ zeros, so a PE spends its cycles only on nonzero weights.
 is not released.** Its tile passes sign-off: `signoff run signoff/npu_tile.toml --record` gave `SIGNOFF PASS
 npu_tile: 28 passed` on the routed tile of run route-tile-clones (commit 9f85918), with 46,656 placed cells against
 release 1.0's 59,764, a 130.68 um die against 139.86 um, and 41.1 mW against 51.0 mW at SS. The top was rebuilt on
-that tile (run route-top-clones): it meets setup and hold in both modes at every corner, its clocks and IR drop
-pass, and it fails sign-off on slew (one scan enable buffer and six tile inputs) and on LVS, where 128 groups of
+that tile (run route-top-clones), and its sign-off run gave `SIGNOFF FAIL npu_top: 26 passed; failed: lvs,
+electrical, record; open: mutants`, at 338.4 mW for the whole block (417.3 mW) on a 182,283 um2 die (206,834 um2).
+It meets setup and hold in both modes at every corner, and its clocks, IR drop and DRC on the windows drawn pass;
+it fails on slew (one scan enable buffer and six tile inputs) and on LVS, where 128 groups of
 tile output pins read shorted because the tile's shared ties drive several bits of a constant output bus from one
 tie net. Both stand in `signoff/pending`; the LVS miss needs one tie a port bit in the tile and both levels built
 again. `make flat-timing` fails on the gated tiles (OpenSTA leaves registers behind a clock gate whose test enable
@@ -42,7 +44,7 @@ recipe's later steps by hand; see its record). "Not built" marks a release 1.1 f
 | stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | met in both modes | met in both modes (slack and sdc checks passed) | route-top-tenth; route-top-clones |
 | top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 563.1 to 599.4 ps at SS; core port registers 799.3 to 828.1 ps | tile pins 549.3 to 579.7 ps at SS (30.4 ps skew); core port registers 779.8 to 806.1 ps (mean 791.8 ps); clocks check passed | route-top-tenth; route-top-clones, `make clock-report-top` |
 | tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc passed on 40 of 196 windows drawn, and 40 others with `--seed 2` | 0 overflow, 0 router violations; lvs passed; drc passed on the 40 of 196 windows drawn | route-tile-pes3-140; route-tile-clones |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc passed on 414 of 2,070 windows drawn, and 414 others with `--seed 2` | routing check passed; lvs failed (128 shorts through the tiles' shared ties), a listed miss; drc see the run record | route-top-tenth; route-top-clones |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc passed on 414 of 2,070 windows drawn, and 414 others with `--seed 2` | routing check passed, 0 router violations; drc passed on the 377 of 1,885 windows drawn; lvs failed (128 shorts through the tiles' shared ties), a listed miss | route-top-tenth; route-top-clones |
 | scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 a tile (7,368 flops), 10 at the top; shift simulation through both levels passed and failed on a broken copy | 4 a tile (7,314 flops, 1,828 or 1,829 a chain), 10 at the top; shift simulation through both levels passed and failed on a broken copy | route-top-tenth; route-tile-clones, route-top-clones, `make scan-shift-tile scan-shift-top` |
 | MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | 89.6% (the same RTL; the bench of the tile's sign-off run) | bench `+test=workload` |
 | broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | the same RTL; `make whitebox` passed in CI | `make whitebox` |
@@ -50,10 +52,10 @@ recipe's later steps by hand; see its record). "Not built" marks a release 1.1 f
 | channels between tiles | at most 12 um | 10.044 um | 10.008 um (routed, `check_floorplan.py`) | route-top-tenth; route-top-clones |
 | SLVT share | at most 32% | tile 11.0%, top 12.2%, whole die 11.0% | tile 8.2%, top 11.6%, whole die 8.4% | route-top-tenth; route-top-clones, `scripts/vt_share.py` |
 | cells | about 206,000 | 496,852 (tile 59,764, top 18,740), a listed miss | 391,894 (tile 46,656, top 18,646), still a miss | route-top-tenth; route-top-clones |
-| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS; top 1.735% VDD, 1.383% VSS, VDDPLL 0.475% | tile 0.673% VDD, 0.667% VSS at 41.1 mW; top ir check passed (per-net report not run) | route-top-tenth; route-tile-clones, route-top-clones |
+| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS; top 1.735% VDD, 1.383% VSS, VDDPLL 0.475% | tile 0.673% VDD, 0.667% VSS at 41.1 mW; top 1.532% (ir check passed; per-net report not run) | route-top-tenth; route-tile-clones, route-top-clones |
 | idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.22% | tile 6.44% (0.739 of 11.475 mW); die not run | route-top-tenth; route-tile-clones, `make idle-power-tile` |
-| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | tile 99.66% and 99.62% (the same RTL and bench) | route-top-tenth; route-tile-clones |
-| mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26), a listed miss | tile 29 of 30 and 19 of 20 (rerun in the tile's sign-off); top: see the run record | route-top-tenth; route-tile-clones, route-top-clones |
+| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | tile 99.66% and 99.62%, top 99.41% and 98.78% (the same RTL and bench) | route-top-tenth; route-tile-clones, route-top-clones |
+| mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26), a listed miss | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26) and 15 of 20, the same listed miss | route-top-tenth; route-tile-clones, route-top-clones |
 | flat timing across both levels | setup and hold met | met: setup +18 ps at SS, hold +3 ps at FF | not measured: the check stops on 66,288 shift-mode endpoints that OpenSTA leaves untimed behind the tiles' clock gates | route-top-tenth; route-top-clones, `make flat-timing` |
 
 The idle share rose from 4.65% to 6.44% because the clock gates took load power out: the tile's standard cells
