@@ -100,7 +100,8 @@ The LVS shorts come from the tile, not the top: ``in_data[6016]`` to ``[6019]`` 
 tile's shared ties (``share_ties.tcl``) drive several bits of such a bus from one tie net, so the tile's layout
 joins pins that the top's netlist keeps apart; the tile's own LVS compares against its own netlist, in which
 they are one net, and passes. Each tile port bit needs its own tie; that change and the tile and top builds
-after it were not made in this run. Both misses stand in ``signoff/pending``.
+after it were not made in this run. Both misses stand in ``signoff/pending``; with that list, ``signoff run ... --only electrical`` on the same top
+gives ``open: electrical``. LVS was not run again with it.
 
 Project checks on the routed top (run by hand on ``build/npu_top/final.odb`` and its netlist, since ``make``
 would have rebuilt the top: the routed ECO script is a placement input, and it changed after placement):
