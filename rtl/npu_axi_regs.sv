@@ -26,6 +26,7 @@ module npu_axi_regs (
   // CORE SIDE
   input  logic        lock_core,
   input  logic        core_ready,
+  input  logic        core_running,
   input  logic        layer_busy,
   input  logic        layer_done,
   input  logic [31:0] layer_cycles,
@@ -102,6 +103,7 @@ module npu_axi_regs (
 
   logic core_open;
   logic layer_end;
+  logic layer_active;
 
   logic irq_enable;
   logic done_flag;
@@ -124,10 +126,15 @@ module npu_axi_regs (
   // WRITE CHANNELS
   // Address and data are taken on their own handshakes, and the register is written at the later of the two.
   // The core-domain term of both readies is registered on this clock, since a core edge halfway through the
-  // register cycle would leave it too little of the port's output budget. It has no reset, so it follows the core
-  // domain through a register reset.
-  always_ff @(posedge clk) begin
-    core_open <= core_ready;
+  // register cycle would leave it too little of the port's output budget. It follows the core domain through a
+  // register reset, and the lock clears it, since its last value before a PLL stop would open the channel at
+  // the first edge after the restart.
+  always_ff @(posedge clk or negedge lock_core) begin
+    if (!lock_core) begin
+      core_open <= 1'b0;
+    end else begin
+      core_open <= core_ready;
+    end
   end
 
   assign s_axi_awready = ~aw_full & ~b_pending & core_open & rst_n;
@@ -170,22 +177,25 @@ module npu_axi_regs (
 
   // LAYER CONTROL
   // The sequencer's signals come from the core clock, twice this one and in phase, so they are read directly.
-  // START is taken only while neither the request nor a layer is pending.
+  // The sequencer drops busy as it raises its end pulse, so the pulse keeps the layer active up to the edge
+  // that sets DONE. START is taken only while no layer is active.
+  assign layer_active = start_request | layer_busy | layer_done;
   assign start_write = write_now & (write_word == WORD_CTRL) & write_strobe[0] & write_data[0];
   assign done_clear = write_now & (write_word == WORD_STATUS) & write_strobe[0] & write_data[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_request <= 1'b0;
-    end else if (start_write & ~start_request & ~layer_busy) begin
+    end else if (start_write & ~layer_active) begin
       start_request <= 1'b1;
-    end else if (layer_busy | ~core_ready) begin
+    end else if (layer_busy | ~core_running) begin
       start_request <= 1'b0;
     end
   end
 
-  // The core logic runs two core cycles into a core reset, and a layer end seen then is dropped.
-  assign layer_end = layer_done & core_ready;
+  // The core logic runs two core cycles into a core reset, and a layer end seen from then until the
+  // sequencer has been reset is dropped.
+  assign layer_end = layer_done & core_running;
 
   // The sequencer holds its end pulse for two core cycles, so exactly one edge of this clock sees it.
   // It counts from the core edge after the START write to its own end edge; both ends of CYCLES are edges of
@@ -271,7 +281,7 @@ module npu_axi_regs (
   always_comb begin
     case (s_axi_araddr[11:2])
       WORD_CTRL: read_value = {30'd0, irq_enable, 1'b0};
-      WORD_STATUS: read_value = {28'd0, ~core_ready, lock_core, done_flag, (start_request | layer_busy) & core_ready};
+      WORD_STATUS: read_value = {28'd0, ~core_ready, lock_core, done_flag, layer_active & core_running};
       WORD_ID: read_value = ID_VALUE;
       WORD_CYCLES: read_value = cycles_value;
       WORD_PE_CFG: read_value = pe_config;

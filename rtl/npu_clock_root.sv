@@ -15,6 +15,7 @@ module npu_clock_root (
 );
 
   logic axi_phase;
+  logic axi_enable;
   logic array_enable;
 
   // ROOT
@@ -47,9 +48,13 @@ module npu_clock_root (
     end
   end
 
+  // The phase keeps its value while the PLL is stopped, and the gate's latch passes it at the PLL's first
+  // edge, so the synchronized lock, which EN clears at once, also holds the enable low.
+  assign axi_enable = axi_phase & lock_core;
+
   npu_clock_gate u_axi_gate (
     .clk         (clk_core),
-    .enable      (axi_phase),
+    .enable      (axi_enable),
     .test_enable (test_mode),
     .gated_clk   (clk_axi)
   );

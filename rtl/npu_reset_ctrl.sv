@@ -11,6 +11,7 @@ module npu_reset_ctrl
   input  logic lock_core,
   input  logic sequencer_gate,
   output logic core_reset_n,
+  output logic core_running,
   output logic array_reset_n,
   output logic [TILES-1:0] tile_reset_n,
   output logic axi_reset_n,
@@ -50,6 +51,10 @@ module npu_reset_ctrl
   always_ff @(posedge clk_array) begin
     array_reset_n <= array_delay;
   end
+
+  // The core logic is cleared at the array edges that see array_reset_n low, up to two edges after the
+  // synchronizer rises, so the ports, DONE and BUSY wait for both array reset registers as well.
+  assign core_running = core_reset_n & array_delay & array_reset_n;
 
   // TILE RESET COPIES
   // One register per tile drives its reset pin, and the tile registers it once more, so every tile leaves reset

@@ -69,6 +69,7 @@ module npu_top
   logic lock_core;
   logic array_request;
   logic core_reset_n;
+  logic core_running;
   logic array_reset_n;
   logic [TILES-1:0] tile_reset_n;
   logic axi_reset_n;
@@ -186,6 +187,7 @@ module npu_top
     .lock_core      (lock_core),
     .sequencer_gate (sequencer_gate),
     .core_reset_n   (core_reset_n),
+    .core_running   (core_running),
     .array_reset_n  (array_reset_n),
     .tile_reset_n   (tile_reset_n),
     .axi_reset_n    (axi_reset_n),
@@ -216,6 +218,7 @@ module npu_top
     .irq                (irq),
     .lock_core          (lock_core),
     .core_ready         (core_reset_n),
+    .core_running       (core_running),
     .layer_busy         (layer_busy),
     .layer_done         (layer_done),
     .layer_cycles       (layer_cycles),
@@ -291,7 +294,7 @@ module npu_top
   ) u_ingress_ifm (
     .clk           (clk_array),
     .rst_n         (array_reset_n),
-    .port_reset_n  (core_reset_n),
+    .port_reset_n  (core_running),
     .in_data       (ifm_in_data),
     .in_valid      (ifm_in_valid),
     .in_ready      (ifm_in_ready),
@@ -321,7 +324,7 @@ module npu_top
   ) u_ingress_wgt (
     .clk           (clk_array),
     .rst_n         (array_reset_n),
-    .port_reset_n  (core_reset_n),
+    .port_reset_n  (core_running),
     .in_data       (wgt_in_data),
     .in_valid      (wgt_in_valid),
     .in_ready      (wgt_in_ready),
@@ -350,7 +353,7 @@ module npu_top
   npu_egress u_egress (
     .clk                (clk_array),
     .rst_n              (array_reset_n),
-    .port_reset_n       (core_reset_n),
+    .port_reset_n       (core_running),
     .link_data          (egress_link_data),
     .link_tag           (egress_link_tag),
     .link_valid         (egress_link_valid),

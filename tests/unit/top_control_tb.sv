@@ -72,6 +72,7 @@ module top_control_tb;
   wire stream_clk;
   wire array_request;
   wire core_reset_n;
+  wire core_running;
   wire array_reset_n;
   wire axi_reset_n;
   wire start_request;
@@ -135,6 +136,7 @@ module top_control_tb;
     .lock_core      (lock_core),
     .sequencer_gate (gate_enable),
     .core_reset_n   (core_reset_n),
+    .core_running   (core_running),
     .array_reset_n  (array_reset_n),
     .tile_reset_n   (),
     .axi_reset_n    (axi_reset_n),
@@ -164,6 +166,7 @@ module top_control_tb;
     .irq              (irq),
     .lock_core        (lock_core),
     .core_ready       (core_reset_n),
+    .core_running     (core_running),
     .layer_busy       (layer_busy),
     .layer_done       (layer_done),
     .layer_cycles     (layer_cycles),

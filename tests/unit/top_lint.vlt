@@ -37,3 +37,6 @@ lint_off -rule UNUSEDPARAM -file "*npu_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*npu_pkg.sv"
 // the kit's cell models are read only for the clock gate cell
 lint_off -file "*asap7sc7p5t_*"
+// the synchronized lock also clears the register clock's copy of the core reset, which must close the write
+// channel while the PLL is stopped; its release is timed as a recovery path on the root clock
+lint_off -rule SYNCASYNCNET -file "*npu_top.sv" -match "*lock_core*"
