@@ -44,9 +44,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=modes", "+test=sparse", "+test=buffered", "+test=unicast",
-                 "+test=stalls +seed=3", "+test=reset_core +seed=5", "+test=reset_idle", "+test=pll_relock",
-                 "+test=reset_axi +seed=7", "+test=axi", "+test=mode_change"]
+    "plusargs": ["+test=workload", "+test=layers", "+test=stalls +seed=3", "+test=reset_core +seed=5",
+                 "+test=reset_idle", "+test=pll_relock", "+test=reset_axi +seed=7", "+test=axi",
+                 "+test=aclk_lock +seed=11", "+test=done_edge", "+test=reset_short", "+test=relock_write +seed=13"]
   },
   "spec": "doc/interface.rst",
   "model": "model/npu_model.py",

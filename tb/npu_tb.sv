@@ -29,7 +29,7 @@ module npu_tb;
   logic pll_ref_clk = 1'b0;
   logic scan_clk = 1'b0;
   logic [5:0] pll_cfg_mult = 6'd11;
-  logic pll_cfg_en = 1'b0;
+  logic pll_cfg_en = 1'b1;
   wire stream_clk;
   wire s_axi_aclk;
 
@@ -42,6 +42,10 @@ module npu_tb;
 
   // Scan clock toggles at its stated period with test_mode low, so it reaches nothing but the mux.
   initial forever #5.0 scan_clk = ~scan_clk;
+
+  // pll_cfg_en is low from power-up. It falls once at the start, because the lock synchronizer's clear acts on
+  // an edge in simulation and its flops may start at any value.
+  initial #0.01 pll_cfg_en = 1'b0;
 
   // DUT
   logic rst_n = 1'b0;
@@ -234,6 +238,7 @@ module npu_tb;
   int stall_pct = 0;
   bit ofm_stalled = 1'b0;
   bit powered_up = 1'b0;
+  int ofm_hold_word = -1;  // index of a result word that the sink leaves waiting
   logic [63:0] ofm_held;
 
   always @(posedge stream_clk) begin
@@ -254,10 +259,13 @@ module npu_tb;
       last_output_cycle = core_cycle;
     end
     if (rewind) ofm_received = rewind_ofm;
-    ofm_stalled = ofm_out_valid && !ofm_out_ready;
+    // Valid may drop without a handshake as the core enters reset, in the cycle after the second edge that
+    // samples rst_n low, when a reset of two core periods has already ended.
+    ofm_stalled = ofm_out_valid && !ofm_out_ready && rst_n;
     ofm_held = ofm_out_data;
     // Ready stays low until the power-up reset has acted, since the port means nothing before it.
-    ofm_out_ready <= powered_up && ((stall_pct == 0) || ($urandom_range(99) >= stall_pct));
+    ofm_out_ready <= powered_up && ofm_received != ofm_hold_word &&
+                     ((stall_pct == 0) || ($urandom_range(99) >= stall_pct));
   end
 
   task automatic rewind_streams(input int layer);
@@ -315,6 +323,41 @@ module npu_tb;
 
   // The master samples right after the edge and drives a little later, so the dut never sees a change at its edge.
   localparam realtime DRIVE_DELAY = 0.1;
+
+  // REGISTER CLOCK START
+  // After each rise of pll_cfg_en, s_axi_aclk has no edge until the lock, 64 reference cycles later, has passed
+  // the two-flop synchronizer on the core clock. It then starts within a few core cycles, taken as eight.
+  realtime reference_edge_ns = -1.0;
+  realtime enable_ns;
+  longint axi_edges_at_enable;
+  int lock_cycles;
+  int clock_start_lag;
+
+  always @(posedge pll_ref_clk) reference_edge_ns = $realtime;
+
+  // A rise on a reference edge may or may not count that edge toward the lock, so the watch ends at the earlier
+  // lock and the start may come one reference cycle later.
+  always @(posedge pll_cfg_en) begin : watch_clock_start
+    enable_ns = $realtime;
+    axi_edges_at_enable = axi_cycle;
+    #(0.001);
+    lock_cycles = (reference_edge_ns == enable_ns) ? 63 : 64;
+    for (int i = 0; i < lock_cycles && pll_cfg_en; i++) @(posedge pll_ref_clk);
+    if (!pll_cfg_en) disable watch_clock_start;
+    repeat (2) @(posedge stream_clk);
+    #(DRIVE_DELAY);
+    if (axi_cycle != axi_edges_at_enable) begin
+      fail($sformatf("s_axi_aclk rose %0d times between the rise of pll_cfg_en and the synchronized lock",
+                     axi_cycle - axi_edges_at_enable));
+    end
+    clock_start_lag = 2;
+    while (axi_cycle == axi_edges_at_enable && clock_start_lag < 8 + 11 * (64 - lock_cycles)) begin
+      @(posedge stream_clk);
+      #(DRIVE_DELAY);
+      clock_start_lag++;
+    end
+    if (axi_cycle == axi_edges_at_enable) fail("s_axi_aclk not started a few core cycles after the lock");
+  end
 
   task automatic axi_edge();
     @(posedge s_axi_aclk);
@@ -1172,6 +1215,348 @@ module npu_tb;
     end
   endtask
 
+  // REGISTER CLOCK AT PLL RESTARTS
+  // The register clock stops with its divider in either phase, set by whether the last core edge before
+  // pll_cfg_en falls is a register clock edge. Each phase is taken twice, with rst_n sampled low by two to seven
+  // core edges before the stop, and the watch on s_axi_aclk above runs from each rise of pll_cfg_en.
+  task automatic test_aclk_lock();
+    int low_edges;
+    int extra_edge;
+    int off_ns;
+    int stops_on_axi_edge = 0;
+    bit last_on_axi_edge;
+    realtime last_edge_ns;
+    realtime off_at_ns;
+    realtime on_at_ns;
+    for (int restart = 0; restart < 4; restart++) begin
+      low_edges = 2 + $urandom_range(5);
+      off_ns = 20 + $urandom_range(166);
+      extra_edge = (low_edges + restart) % 2;
+      @(posedge s_axi_aclk);
+      if (extra_edge != 0) @(posedge stream_clk);
+      #(core_period_ns * 0.3);
+      rst_n = 1'b0;
+      repeat (low_edges) @(posedge stream_clk);
+      last_edge_ns = $realtime;
+      #(core_period_ns * 0.3);
+      last_on_axi_edge = axi_edge_ns == last_edge_ns;
+      stops_on_axi_edge += int'(last_on_axi_edge);
+      off_at_ns = $realtime;
+      pll_cfg_en = 1'b0;
+
+      #(1.0 * off_ns);
+      @(posedge pll_ref_clk);
+      #(period_ns * 0.37);
+      on_at_ns = $realtime;
+      pll_cfg_en = 1'b1;
+      repeat (64) @(posedge pll_ref_clk);
+      repeat (10) @(posedge s_axi_aclk);
+      $display("restart %0d: rst_n low for %0d core edges, the last %0s, PLL off for %0.1f ns", restart, low_edges,
+               last_on_axi_edge ? "on s_axi_aclk" : "between s_axi_aclk edges", on_at_ns - off_at_ns);
+      #(core_period_ns * 0.3);
+      rst_n = 1'b1;
+      repeat (8) @(posedge s_axi_aclk);
+      expect_read(REG_STATUS, STATUS_PLL_LOCK, 32'hF);
+    end
+    if (stops_on_axi_edge != 2) fail($sformatf("%0d of 4 stops after a register clock edge", stops_on_axi_edge));
+  endtask
+
+  // LAYER END EDGE
+  // The last result word of a layer waits at the port and is taken at a register clock edge, so the layer end
+  // follows the edge before that one, given as released_ns, by a fixed number of register cycles.
+  task automatic wait_held_word();
+    do @(negedge stream_clk); while (!(ofm_out_valid && !ofm_out_ready && ofm_received == ofm_hold_word));
+  endtask
+
+  task automatic release_last_word(output realtime released_ns);
+    wait_held_word();
+    @(posedge s_axi_aclk);
+    released_ns = $realtime;
+    #(DRIVE_DELAY);
+    ofm_hold_word = -1;
+  endtask
+
+  function automatic int register_cycles(input realtime from_ns, input realtime to_ns);
+    return int'($rtoi((to_ns - from_ns) / (2.0 * core_period_ns) + 1000.5)) - 1000;
+  endfunction
+
+  task automatic start_held_layer(input int layer);
+    rewind_streams(layer);
+    ofm_hold_word = ofm_base[layer+1] - 1;
+    axi_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
+  endtask
+
+  // The first layer finds the distance from the release to DONE. STATUS is then read one register cycle
+  // before, at and after the edge that sets DONE, and a START is written at that edge, which must be ignored.
+  task automatic test_done_edge();
+    logic [31:0] status;
+    logic [31:0] expected;
+    realtime released_ns;
+    int pulses;
+    int done_lag;
+    int read_edge;
+    int open_cycles = 0;
+    open_streams(0, 0);
+    program_layer(0);
+    pulses = irq_pulses;
+    start_held_layer(0);
+    release_last_word(released_ns);
+    wait (irq_pulses == pulses + 1);
+    done_lag = register_cycles(released_ns, done_set_ns);
+    $display("DONE set %0d register cycles after the edge that releases the last result word", done_lag);
+    axi_write(REG_STATUS, STATUS_DONE);
+
+    for (int offset = -1; offset <= 1; offset++) begin
+      pulses = irq_pulses;
+      start_held_layer(0);
+      release_last_word(released_ns);
+      repeat (done_lag + offset - 1) axi_edge();
+      axi_read(REG_STATUS, status);
+      wait (irq_pulses == pulses + 1);
+      read_edge = register_cycles(done_set_ns, read_taken_ns);
+      expected = (read_edge <= 0) ? (STATUS_BUSY | STATUS_PLL_LOCK) : (STATUS_DONE | STATUS_PLL_LOCK);
+      $display("STATUS read %0d register cycles from the edge that sets DONE: %h", read_edge, status);
+      if (read_edge != offset) fail($sformatf("STATUS read at DONE + %0d, intended DONE + %0d", read_edge, offset));
+      if (status !== expected) begin
+        fail($sformatf("STATUS reads %h at DONE + %0d, expected %h", status, read_edge, expected));
+      end
+      if (ofm_received != ofm_base[1]) fail($sformatf("layer end after %0d output words", ofm_received));
+      axi_write(REG_STATUS, STATUS_DONE);
+    end
+
+    pulses = irq_pulses;
+    start_held_layer(0);
+    release_last_word(released_ns);
+    repeat (done_lag - 1) axi_edge();
+    axi_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
+    wait (irq_pulses == pulses + 1);
+    $display("START written %0d register cycles from the edge that sets DONE", register_cycles(done_set_ns,
+                                                                                             address_taken_ns));
+    if (address_taken_ns != done_set_ns) fail("START not written at the edge that sets DONE");
+    for (int i = 0; i < 200; i++) begin
+      @(posedge stream_clk);
+      open_cycles += int'(ifm_in_ready || wgt_in_ready || ofm_out_valid);
+    end
+    if (open_cycles != 0) begin
+      fail($sformatf("a START at the edge that sets DONE opened a layer for %0d cycles", open_cycles));
+    end
+    expect_read(REG_STATUS, STATUS_DONE | STATUS_PLL_LOCK, 32'hF);
+  endtask
+
+  // SHORTEST CORE RESET
+  // rst_n low for two core periods, sampled low by edges n and n + 1, with n a register clock edge, so m = n + 2
+  // and n + 4 is a register clock edge as well. The ready of each input port and the result valid stay low from
+  // n + 2, and every STATUS read from n + 2 gives BUSY = 0 and DONE = 0, with no irq.
+  task automatic short_core_reset(input int first_read, input int reads, input int quiet_edges,
+                                  input bit start_after);
+    logic [31:0] status;
+    int pulses = irq_pulses;
+    int read_edge;
+    int write_edge;
+    reset_on_axi_edge = 1'b1;
+    #(core_period_ns * 0.3);
+    reset_edge_ns = $realtime + core_period_ns * 0.7;
+    $display("short core reset at %0.1f ns: valid %b %b %b, ready %b %b %b", reset_edge_ns, ifm_in_valid,
+             wgt_in_valid, ofm_out_valid, ifm_in_ready, wgt_in_ready, ofm_out_ready);
+    rst_n = 1'b0;
+    fork
+      begin
+        #(core_period_ns * 2.0);
+        rst_n = 1'b1;
+      end
+
+      begin
+        repeat (2) @(posedge stream_clk);
+        for (int k = 2; k < quiet_edges; k++) begin
+          @(posedge stream_clk);
+          if (ifm_in_ready || wgt_in_ready || ofm_out_valid) begin
+            fail($sformatf("stream port open at edge n + %0d of a short core reset: ready %b %b valid %b", k,
+                           ifm_in_ready, wgt_in_ready, ofm_out_valid));
+          end
+        end
+      end
+
+      begin
+        repeat (first_read / 2) @(posedge s_axi_aclk);
+        #(DRIVE_DELAY);
+        for (int i = 0; i < reads; i++) begin
+          axi_read(REG_STATUS, status);
+          read_edge = edge_from_reset(read_taken_ns);
+          if (read_edge != first_read + 4 * i) fail($sformatf("STATUS read at edge n + %0d", read_edge));
+          // A START taken at edge n + 6 sets BUSY again.
+          if ((status & ((start_after && read_edge > 6) ? STATUS_DONE : (STATUS_BUSY | STATUS_DONE))) != 0) begin
+            fail($sformatf("STATUS reads %h at edge n + %0d of a short core reset", status, read_edge));
+          end
+        end
+      end
+
+      begin
+        if (start_after) begin
+          repeat (2) @(posedge s_axi_aclk);
+          #(DRIVE_DELAY);
+          axi_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
+          write_edge = edge_from_reset(address_taken_ns);
+          if (write_edge != 6) fail($sformatf("START after a short core reset taken at edge n + %0d", write_edge));
+        end
+      end
+
+      begin
+        repeat (3) @(posedge stream_clk);
+        ofm_hold_word = -1;
+        rewind_streams(0);
+      end
+    join
+    if (irq_pulses != pulses) fail("irq for a layer killed by a short core reset");
+  endtask
+
+  // A failed reset leaves the streams out of step, so a reset of eight core edges clears the core before the next
+  // case is tried.
+  task automatic clear_after_failure(input int errors_before);
+    if (errors == errors_before) return;
+    rst_n = 1'b0;
+    repeat (8) @(posedge stream_clk);
+    rewind_streams(0);
+    ofm_hold_word = -1;
+    rst_n = 1'b1;
+    repeat (8) @(posedge s_axi_aclk);
+    axi_write(REG_STATUS, STATUS_DONE);
+  endtask
+
+  // One layer finds the distance from the release of its last word to DONE. Layers are then killed with words
+  // offered on both inputs, with a result held at the output, and with their end on the edge n + 4. A START
+  // written in the first cycle after the last reset runs the layer again from its first words.
+  task automatic test_reset_short();
+    logic [31:0] cycles;
+    realtime released_ns;
+    realtime start_ns;
+    int pulses;
+    int done_lag;
+    int errors_before;
+    open_streams(0, 0);
+    program_layer(0);
+    pulses = irq_pulses;
+    start_held_layer(0);
+    release_last_word(released_ns);
+    wait (irq_pulses == pulses + 1);
+    done_lag = register_cycles(released_ns, done_set_ns);
+    axi_write(REG_STATUS, STATUS_DONE);
+
+    // words on both inputs
+    errors_before = errors;
+    rewind_streams(0);
+    axi_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
+    wait (wgt_sent >= wgt_base[1] / 2);
+    do begin
+      @(posedge s_axi_aclk);
+      @(posedge stream_clk);
+    end while (!(ifm_in_valid && wgt_in_valid && (ifm_in_ready || wgt_in_ready)));
+    short_core_reset(4, 3, 40, 1'b0);
+    clear_after_failure(errors_before);
+
+    // a result held at the output
+    errors_before = errors;
+    ofm_hold_word = ofm_base[1] / 2;
+    axi_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
+    wait_held_word();
+    @(posedge s_axi_aclk);
+    @(posedge stream_clk);
+    short_core_reset(2, 3, 40, 1'b0);
+    expect_read(REG_STATUS, STATUS_PLL_LOCK, 32'hF);
+    clear_after_failure(errors_before);
+
+    // the layer end on edge n + 4, then a START in the first cycle after the reset
+    start_held_layer(0);
+    release_last_word(released_ns);
+    repeat (2 * done_lag - 5) @(posedge stream_clk);
+    short_core_reset(4, 2, 8, 1'b1);
+    start_ns = address_taken_ns;
+    wait_done(0, 1'b1);
+    axi_read(REG_CYCLES, cycles);
+    if (cycles != core_edges(start_ns, done_set_ns)) begin
+      fail($sformatf("CYCLES %0d after a short core reset, expected %0d", cycles, core_edges(start_ns, done_set_ns)));
+    end
+  endtask
+
+  // WRITE CHANNEL AFTER A PLL RESTART
+  // rst_n is sampled low by edges n and n + 1 only, n + 1 a register clock edge, and pll_cfg_en falls after n + 1.
+  // A START offered while the PLL is off is taken at the first register clock edge from m + 4 after rst_n rises,
+  // and AWREADY and WREADY stay low at every register clock edge before the first one from m + 2.
+  task automatic test_relock_write();
+    logic [31:0] cycles;
+    realtime start_ns;
+    realtime last_edge_ns;
+    realtime open_ns [$];
+    int off_ns;
+    int write_edge;
+    int closed_until;
+    open_streams(0, 0);
+    program_layer(0);
+    off_ns = 20 + $urandom_range(166);
+    @(posedge s_axi_aclk);
+    #(core_period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (2) @(posedge stream_clk);
+    last_edge_ns = $realtime;
+    #(core_period_ns * 0.3);
+    if (axi_edge_ns != last_edge_ns) fail("edge n + 1 is not a register clock edge");
+    pll_cfg_en = 1'b0;
+
+    fork
+      axi_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
+      while (rst_n == 1'b0 || edge_from_reset($realtime) < 8) begin
+        @(posedge s_axi_aclk);
+        if (s_axi_awready || s_axi_wready) open_ns.push_back($realtime);
+      end
+      begin
+        #(1.0 * off_ns);
+        @(posedge pll_ref_clk);
+        #(period_ns * 0.37);
+        pll_cfg_en = 1'b1;
+        repeat (64) @(posedge pll_ref_clk);
+        repeat (12) @(posedge s_axi_aclk);
+        #(core_period_ns * 0.3);
+        rst_n = 1'b1;
+        reset_edge_ns = $realtime + core_period_ns * 0.7;
+        reset_on_axi_edge = 1'b0;
+      end
+    join
+
+    closed_until = first_axi_edge(2);
+    foreach (open_ns[i]) begin
+      if (open_ns[i] < reset_edge_ns + 0.01 || edge_from_reset(open_ns[i]) < closed_until) begin
+        fail($sformatf("AWREADY or WREADY high at %0.3f ns, with the core in reset after a PLL restart", open_ns[i]));
+      end
+    end
+    write_edge = edge_from_reset(address_taken_ns);
+    $display("START offered while the PLL was off taken at edge m + %0d", write_edge);
+    if (address_taken_ns < reset_edge_ns || write_edge != first_axi_edge(4)) begin
+      fail($sformatf("START taken at %0.3f ns, expected at edge m + %0d", address_taken_ns, first_axi_edge(4)));
+    end
+    if (errors != 0) return;
+    start_ns = address_taken_ns;
+    wait_done(0, 1'b1);
+    axi_read(REG_CYCLES, cycles);
+    if (cycles != core_edges(start_ns, done_set_ns)) begin
+      fail($sformatf("CYCLES %0d, expected %0d", cycles, core_edges(start_ns, done_set_ns)));
+    end
+  endtask
+
+  // Every case of layers in one run, each with its own stream settings.
+  task automatic test_all_layers();
+    string cases [5] = '{"modes", "sparse", "unicast", "buffered", "mode_change"};
+    foreach (cases[i]) begin
+      if (i > 0) begin
+        load_case(cases[i]);
+        rewind_streams(0);
+      end
+      case (cases[i])
+        "buffered": test_layers(20, 30);
+        "mode_change": test_layers_written_ahead(10, 10);
+        default: test_layers(10, 10);
+      endcase
+    end
+  endtask
+
   // WATCHDOG
   longint watchdog_cycles = 60000;
   always @(posedge stream_clk) begin
@@ -1195,7 +1580,9 @@ module npu_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     case (test_name)
-      "reset_core", "reset_idle", "pll_relock", "reset_axi", "axi": case_name = "small";
+      "reset_core", "reset_idle", "pll_relock", "reset_axi", "axi", "aclk_lock", "done_edge", "reset_short",
+      "relock_write": case_name = "small";
+      "layers": case_name = "modes";
       default: case_name = test_name;
     endcase
     load_case(case_name);
@@ -1211,6 +1598,11 @@ module npu_tb;
       "pll_relock": test_pll_relock();
       "reset_axi": test_reset_axi();
       "axi": test_axi();
+      "aclk_lock": test_aclk_lock();
+      "done_edge": test_done_edge();
+      "reset_short": test_reset_short();
+      "relock_write": test_relock_write();
+      "layers": test_all_layers();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge stream_clk);

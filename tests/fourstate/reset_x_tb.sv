@@ -1,4 +1,4 @@
-// Four-state reset check: after power-up and reset, no control output of the top or of a tile link is unknown.
+// Four-state reset check: no control output is unknown after reset, and s_axi_aclk has no edge before the lock.
 `timescale 1ns/1ps
 module reset_x_tb;
   import npu_pkg::*;
@@ -21,9 +21,9 @@ module reset_x_tb;
   logic irq;
 
   logic pll_ref_clk = 1'b0;
-  logic pll_cfg_en = 1'b0;
-  logic rst_n = 1'b0;
-  logic s_axi_aresetn = 1'b0;
+  logic pll_cfg_en;
+  logic rst_n;
+  logic s_axi_aresetn;
   logic fault_x = 1'b0;
   integer errors = 0;
 
@@ -70,6 +70,45 @@ module reset_x_tb;
   );
 
   always #5 pll_ref_clk = ~pll_ref_clk;
+
+  // The pins come up unknown and are then driven low, since a clear that is low from time zero has no edge
+  // in simulation and would leave its flops unknown.
+  initial begin
+    #1;
+    pll_cfg_en = 1'b0;
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+  end
+
+  // REGISTER CLOCK BEFORE THE LOCK
+  // The divider flop powers up unknown, so any value that the gate lets through before the lock shows here. The
+  // watch ends one core edge after the synchronized lock, and the clock must then start within a few core edges.
+  logic clock_watch = 1'b0;
+  integer early_clock_changes = 0;
+  integer clock_start_edges = -1;
+
+  always @(s_axi_aclk) begin
+    if (clock_watch && s_axi_aclk !== 1'b0) begin
+      early_clock_changes = early_clock_changes + 1;
+      $display("EARLY s_axi_aclk = %b at %0.3f ns before the synchronized lock", s_axi_aclk, $realtime);
+    end
+  end
+
+  initial begin
+    @(posedge pll_cfg_en);
+    clock_watch = 1'b1;
+    wait (dut.lock_core === 1'b1);
+    @(posedge stream_clk);
+    @(negedge stream_clk);
+    clock_watch = 1'b0;
+    for (integer k = 2; k <= 8 && clock_start_edges < 0; k = k + 1) begin
+      @(posedge stream_clk);
+      #0.05;
+      if (s_axi_aclk === 1'b1) begin
+        clock_start_edges = k;
+      end
+    end
+  end
 
   // CHECKS
   task automatic expect_known(input string name, input logic [63:0] value);
@@ -121,11 +160,19 @@ module reset_x_tb;
     expect_known("irq", {63'd0, irq});
     expect_known("scan_out", {54'd0, scan_out});
     check_tile_links();
+    if (early_clock_changes != 0) begin
+      errors = errors + 1;
+      $display("EARLY s_axi_aclk changed %0d times before the synchronized lock", early_clock_changes);
+    end
+    if (clock_start_edges < 0) begin
+      errors = errors + 1;
+      $display("s_axi_aclk not started eight core edges after the synchronized lock");
+    end
 
     if (errors == 0) begin
       $display("FOURSTATE PASS");
     end else begin
-      $display("FOURSTATE FAIL %0d unknown", errors);
+      $display("FOURSTATE FAIL %0d errors", errors);
     end
     $finish;
   end
