@@ -13,6 +13,9 @@ register and is registered again at the tile's pin, a tile has three PEs instead
 a clock gate passing every second core pulse, with both clocks forwarded. The rows describe the design with these
 changes. Every row has the fix and the run that it names.
 
+T1 to T4 are faults of the top's RTL found in simulation of the whole block at its ports, and their fixes are in
+the RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 30 19
@@ -51,7 +54,8 @@ changes. Every row has the fix and the run that it names.
        and reset by ``s_axi_aresetn`` it stops the clock of its own synchronizer.
      - medium
      - The divider is held only while the synchronized PLL lock is low. Neither reset stops ``s_axi_aclk``.
-     - ``+test=reset_core`` (reads during the core reset), four-state reset simulation (``make fourstate``)
+     - ``+test=reset_core`` (reads during the core reset), four-state reset simulation (``make fourstate``), which
+       watches ``s_axi_aclk`` from unknown state from the rise of ``pll_cfg_en``
    * - R5
      - A unicast flit for ``u_tile_r1c0`` injected into both rows arrives twice, once by the row-0 copy turning
        south at ``u_tile_r0c0``. Weights land one address late and configuration is applied twice.
@@ -186,7 +190,7 @@ changes. Every row has the fix and the run that it names.
      - medium
      - The plan states the RTL's chain register by register: clear at n + 4 and release at m + 4, with AWREADY
        and WREADY closed by n + 3. With the gate closed the clear is at n + 5, unseen at the ports, and the
-       release stays at m + 4. The interface requires ``rst_n`` low for at least two core periods, so the
+       release stays at m + 4. The interface requires ``rst_n`` low for at least three core periods, so the
        register clock always sees the reset. The array gate stays open while either array reset register is low,
        since with a pulse of two periods the synchronizer rose before the gate's hold window was loaded and the
        gate closed again for edges n + 5 and n + 6 (the core logic then left reset at m + 6).
@@ -239,6 +243,45 @@ changes. Every row has the fix and the run that it names.
      - The level table gives the measured cells, the weight load counts 24 lists, and the top area uses the top's
        own synthesis (0.13 um2 a cell).
      - None (figures of the specification)
+   * - T1
+     - The divider phase has no reset and keeps its value while the PLL is stopped. With it alone as the register
+       clock gate's enable, a phase of 1 from power-up or from a PLL stop passes the gate's latch at the PLL's first
+       edge, so ``s_axi_aclk`` pulses 455 ps after ``pll_cfg_en`` rises, about 640 ns before the lock. An SoC that
+       waits for ``s_axi_aclk`` then releases its resets early.
+     - medium
+     - The gate's enable is the AND of the divider phase and the synchronized lock, which is cleared at once
+       while ``pll_cfg_en`` is low, so ``s_axi_aclk`` has no edge before the lock.
+     - ``+test=aclk_lock``: power-up and PLL restarts with ``rst_n`` low, no ``s_axi_aclk`` edge before the lock.
+       Four-state reset simulation (R4)
+   * - T2
+     - The sequencer drops busy at the core edge that raises its end pulse, and DONE is set one or two core edges
+       later on the register clock. If STATUS.BUSY follows the sequencer's busy, a read at the edge that sets DONE
+       returns BUSY = 0 and DONE = 0, so software skips the clear at step 1 of the layer sequence and finds DONE
+       already set by the old layer at step 5.
+     - medium
+     - STATUS.BUSY and the acceptance of START count the end pulse as busy, so BUSY stays 1 up to the edge that
+       sets DONE and a START written at that edge is ignored.
+     - ``+test=done_edge``: STATUS reads and a START at the edge that sets DONE
+   * - T3
+     - With ``rst_n`` sampled low by two core edges (m = n + 2), ``core_reset_n`` rises after edge n + 3, but the
+       core logic is cleared only at edges n + 4 and n + 5. Ports masked by ``core_reset_n`` alone take a stream
+       word at the edge of the clear, offer a result of the killed layer, set DONE and pulse ``irq`` for a layer
+       that ended at n + 3, and read BUSY = 1 at n + 4.
+     - medium
+     - The stream readies, ``ofm_out_valid``, the setting of DONE and STATUS.BUSY follow ``core_running``, the
+       AND of ``core_reset_n`` and both array reset registers, so they open two array edges after
+       ``core_reset_n`` rises, once the core logic has been reset.
+     - ``+test=reset_short``: the shortest core reset during a layer, with words offered on both inputs and a
+       result held on the output
+   * - T4
+     - When edge n + 1 is an ``s_axi_aclk`` edge and the PLL is stopped after it, ``core_open`` without reset
+       keeps the 1 that it sampled there. After the restart with ``rst_n`` still low, AWREADY and WREADY are high
+       at the first ``s_axi_aclk`` edge, and a START written there is answered OKAY and dropped, so no DONE comes.
+     - medium
+     - The synchronized lock clears ``core_open``, so AWREADY and WREADY stay low until the first ``s_axi_aclk``
+       edge from m + 2.
+     - ``+test=relock_write``: a PLL restart with ``rst_n`` low and a write offered at the first ``s_axi_aclk``
+       edge after it
 
 The Murphi models and the white-box simulation are run by the project's own targets, and the bench runs by the
 sign-off command. Apart from V8, the model ``router_pipeline`` covers no row of this table. It checks the router's own cycle

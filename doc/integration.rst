@@ -34,13 +34,15 @@ port            dir  period    use
 **PLL configuration.** The SoC drives three static inputs, which go through port buffers beside the keep-out to the
 PLL's south pins.
 
-* ``pll_cfg_mult`` sets the multiplier. It is 11 for the 909 ps core clock, and a larger value gives a clock faster
-  than the block is timed for. It is changed only while ``pll_cfg_en`` is low.
+* ``pll_cfg_mult`` sets the multiplier. The core period is 10 ns / ``pll_cfg_mult``, values 1 to 11 are allowed,
+  and 11 gives the 909 ps core clock. It is changed only while ``pll_cfg_en`` is low.
 * ``pll_cfg_en`` starts the PLL. ``stream_clk`` carries the PLL output from then on, and its frequency holds once the
   PLL has locked, 64 reference cycles (640 ns) after the rise.
 * The lock is not a port. It is synchronized on the core clock, starts ``s_axi_aclk`` and reads as STATUS.PLL_LOCK.
-  Lowering ``pll_cfg_en`` drops the lock and stops both forwarded clocks, so the SoC lowers it only with ``rst_n``
-  low.
+  ``s_axi_aclk`` has no edge before it.
+* Lowering ``pll_cfg_en`` drops the lock and stops both forwarded clocks, low, within one core period, so the SoC
+  lowers it only with ``rst_n`` low. The AXI write channel stays closed across the restart, and the first write
+  after ``rst_n`` rises is taken as the reset table below gives.
 
 In the constraints the reference is ``clk_ref``. The configuration inputs are bounded to one reference cycle with no
 hold check, and the path from the PLL's LOCK to its synchronizer to one core cycle.
@@ -86,10 +88,10 @@ pin high again.
 ================= ====================================== ======================== ==================================
 reset             alone it does                          minimum low time         first access accepted after it
 ================= ====================================== ======================== ==================================
-``rst_n``         resets the sequencer, the ingresses,   two core periods         first AXI write at the first
-                  the egress and all eight tiles. A      (1818 ps) once locked    ``s_axi_aclk`` edge from m + 4,
-                  running layer is lost without DONE.                             reads go on throughout. The stream
-                  The registers keep their values and                             readies open only when a layer
+``rst_n``         resets the sequencer, the ingresses,   three core periods       first AXI write at the first
+                  the egress and all eight tiles. A      (2727 ps at              ``s_axi_aclk`` edge from m + 4,
+                  running layer is lost without DONE.    ``pll_cfg_mult`` = 11)   reads go on throughout. The stream
+                  The registers keep their values and    once locked              readies open only when a layer
                   both forwarded clocks keep running                              starts
 ``s_axi_aresetn`` resets the register interface. RW      not given in the         AWREADY, WREADY and ARREADY are
                   registers, DONE and CYCLES return to   interface notes, see     high at edge m + 2, and a
@@ -172,8 +174,9 @@ beside the whole one. With each tile at its 51.02 mW the top's ``VDD`` drop was 
 Test
 ----
 
-``test_mode`` selects ``scan_clk`` at the clock root, opens every clock gate and makes the register clock gate pass
-every pulse. ``scan_en`` high then shifts the ten chains from ``scan_in[9:0]`` to ``scan_out[9:0]`` at up to 100 MHz.
+``test_mode`` selects ``scan_clk`` at the clock root and opens the top's clock gates, so the register clock gate
+passes every pulse. The tiles' clock gates open on ``scan_en``. ``scan_en`` high then shifts the ten chains from
+``scan_in[9:0]`` to ``scan_out[9:0]`` at up to 100 MHz.
 
 =========== ============================================ ============
 chains      path                                         flops each

@@ -25,8 +25,9 @@ port            source                                 period    notes
 
 ``stream_clk`` carries whatever the PLL gives from the moment ``pll_cfg_en`` rises, and its frequency is only
 guaranteed once the PLL has locked. ``s_axi_aclk`` runs while the PLL's lock, synchronized on the core clock, is
-high. It starts a few core cycles after the first lock and stops while ``pll_cfg_en`` is low. Neither reset stops
-it. In test mode (``test_mode`` high) both forwarded clocks carry ``scan_clk``.
+high, and has no edge before that lock. It starts a few core cycles after the first lock and stops while
+``pll_cfg_en`` is low. Neither reset stops it. In test mode (``test_mode`` high) both forwarded clocks carry
+``scan_clk``.
 
 The register clock is made by a clock gate that passes every second core pulse. Its rising edges are core rising
 edges, which is what keeps the two domains synchronous, and its high time is one high phase of the PLL output out
@@ -55,8 +56,8 @@ port                      dir  width edge   clock          meaning
 ``ofm_out_ready``         in   1     west   stream_clk     result word taken when valid and ready
 ``stream_clk``            out  1     west   (clock)        forwarded ungated core clock
 ``scan_clk``              in   1     west   (clock)        shift clock, selected by ``test_mode``
-``test_mode``             in   1     west   static         1 selects ``scan_clk`` and forces clock gates open
-``scan_en``               in   1     west   scan_clk       1 shifts the scan chains
+``test_mode``             in   1     west   static         1 selects ``scan_clk`` and opens the top's clock gates
+``scan_en``               in   1     west   scan_clk       1 shifts the scan chains and opens the tiles' clock gates
 ``scan_in``               in   10    west   scan_clk       chain inputs
 ``scan_out``              out  10    west   scan_clk       chain outputs
 ``s_axi_aclk``            out  1     south  (clock)        forwarded register clock
@@ -86,8 +87,9 @@ port                      dir  width edge   clock          meaning
 ========================= ==== ===== ====== ============== ====================================================
 
 The AXI4-Lite port has no ``awprot`` or ``arprot``. The interconnect drops them, since the block has no use for
-them. ``pll_cfg_mult`` is changed only while ``pll_cfg_en`` is low, and a value above 11 gives a clock faster than
-the one the block is timed for. The PLL's lock comes 64 reference cycles after ``pll_cfg_en`` rises.
+them. The core period is 10 ns / ``pll_cfg_mult``, and values 1 to 11 are allowed (11 gives the 909 ps that the
+block is timed for). ``pll_cfg_mult`` is changed only while ``pll_cfg_en`` is low. The PLL's lock comes 64 reference
+cycles after ``pll_cfg_en`` rises.
 
 Registers
 ---------
@@ -123,9 +125,9 @@ address name          access  fields
 
 The tile index is ``t = 4*row + col``, with row 0 the southern row and column 0 beside the top logic.
 
-* BUSY is the sequencer's own state. It is set by the write that carries START (a read whose handshake follows
-  that write's response sees 1) and it is cleared together with the setting of DONE, or by ``rst_n``. START
-  leaves DONE as it is.
+* BUSY is set by the write that carries START (a read whose handshake follows that write's response sees 1) and
+  stays 1 up to the edge that sets DONE. A read taken at that edge returns BUSY = 1 and DONE = 0, and the next one
+  BUSY = 0 and DONE = 1. ``rst_n`` clears BUSY (see Resets). START leaves DONE as it is.
 * PLL_LOCK is the PLL's lock through a two-flop synchronizer on the core clock. ``s_axi_aclk`` runs only while
   that lock is high, so every completed read returns PLL_LOCK = 1. A read issued before the lock completes once the
   clock runs, and software may poll the bit after raising ``pll_cfg_en``.
@@ -139,15 +141,15 @@ AXI4-Lite behaviour
 
 The slave takes one write and one read at a time.
 
-* AWREADY and WREADY are high while no write is held or answered, and both domains are out of reset. Each channel
-  is taken on its own handshake, and the address and the data may come in either order. The register is written at
-  the edge of the later of the two handshakes, and BVALID rises in the next cycle. Both readies stay low until the
-  B handshake.
+* AWREADY is high while no address is held and no write is answered, and WREADY while no data is held and no
+  write is answered, both only while both domains are out of reset. Each channel is taken on its own handshake, and
+  the address and the data may come in either order. The register is written at the edge of the later of the two
+  handshakes, and BVALID rises in the next cycle. Both readies rise in the cycle after the B handshake.
 * ARREADY is high while no read is answered and the register interface is out of reset. RVALID rises in the
   cycle after the AR handshake, and RDATA is the register's value before that edge.
 * BVALID and RVALID, once high, stay high with stable response until their handshake.
 * ``irq`` is high for exactly one ``s_axi_aclk`` cycle, the cycle that follows the edge that sets DONE, if IRQ_EN
-  is 1 at that edge.
+  is 1 before that edge.
 
 Layer sequence
 --------------
@@ -168,6 +170,9 @@ The settings must agree with each other, since the array checks none of them:
 * The ROUTE wgt mode is UNICAST with WGT_CFG UNICAST, and BROADCAST or GROUP with WGT_CFG BROADCAST.
 * A BROADCAST act or wgt router mode and the BROADCAST and INTERLEAVE ifm modes send stream words to all eight
   tiles whatever TILE_MASK says, so they are used only with TILE_MASK = 8'hFF. A layer on fewer tiles uses GROUP.
+* In GROUP the group mask equals TILE_MASK. Fields that the layer's modes don't use are ignored.
+* In UNICAST a unit carries at most two blocks of its tile's ifm words, and each tile's words are a whole number of
+  units.
 * The psm mode has no effect (drain commands route by their mask and results always travel west). We write
   UNICAST.
 * TILE_MASK and BLOCKS are not 0, and the layer's results are a multiple of 8 (see Output stream).
@@ -198,7 +203,7 @@ mode        destination of word n
 =========== ====================================================================================================
 BROADCAST   every PE of all eight tiles (ABUF: every buffer slice)
 GROUP       every PE of the tiles in the group mask (ABUF: their buffer slices)
-INTERLEAVE  PE position n mod 3 of all eight tiles
+INTERLEAVE  PE position n mod 3 of all eight tiles. ACT words only
 UNICAST     every PE of one tile, for ``unit_words`` words per tile, tiles in ascending index over TILE_MASK,
             starting again at the lowest after the highest. ``unit_words`` = 0 is not used
 =========== ====================================================================================================
@@ -274,17 +279,19 @@ Until the PLL has locked after ``pll_cfg_en`` rose, a low reset takes effect at 
 in reset. Once it has locked, both edges of each reset pass a two-flop synchronizer on the domain's clock, and the
 ready and valid outputs of the domain drop in the cycle in which it enters reset. The PLL loses lock only when
 ``pll_cfg_en`` falls, which the SoC does only with ``rst_n`` low. After the lock, ``rst_n`` is held low for at
-least two core periods (1818 ps), so that at least two core edges sample it low.
+least three core periods (2727 ps at ``pll_cfg_mult`` = 11), so that at least two core edges sample it low.
 
 If edge n is the first edge of the domain's clock that samples its reset pin low, a handshake can still complete
 at edge n + 1, and none completes from edge n + 2 while the reset lasts. If edge m is the first edge that samples
-the pin high again, the domain leaves reset at edge m + 2, and a transfer can complete at that edge. The write
-channel of the register interface is the exception under ``rst_n`` (below).
+the pin high again, the register interface leaves its reset at edge m + 2, and a transfer can complete at that edge.
+Under ``rst_n`` the ports open later, once the core logic has been reset, and the write channel of the register
+interface also closes later (below).
 
 ``rst_n`` alone:
 
-* ``ifm_in_ready``, ``wgt_in_ready`` and ``ofm_out_valid`` are low, and STATUS.CORE_RESET reads 1 and BUSY reads
-  0, from edge n + 1 until edge m + 1.
+* ``ifm_in_ready``, ``wgt_in_ready`` and ``ofm_out_valid`` are low from edge n + 1 until edge m + 3, two array edges
+  after the synchronizer rises, by which the core logic has been reset. STATUS reads taken at edges n + 2 to m + 1
+  return CORE_RESET = 1 and BUSY = 0, and BUSY reads 0 until a START after the reset.
 * The core logic behind these ports (the sequencer, the injection registers, credit counters and egress link inputs
   of the top, and all eight tiles) runs through edge n + 3 and is held in reset from edge n + 4 to edge m + 3, so
   it leaves reset at edge m + 4. Both ends of every link leave reset at the same edge. When the array clock was
@@ -295,9 +302,12 @@ channel of the register interface is the exception under ``rst_n`` (below).
   write can complete at edge n + 2 or n + 3, before the core logic enters reset. A START in that write may be lost
   with the core reset and is written again after it. They rise again at the first ``s_axi_aclk`` edge from m + 2,
   so the first write after the reset completes at the first ``s_axi_aclk`` edge from m + 4, and a START written
-  then starts a layer. A write already taken still gets its response, and reads go on.
-* A running layer is lost without DONE or ``irq``, and its stream words not yet taken stay with the SoC. A layer end
-  in the cycles between n + 1 and the reset of the sequencer sets no DONE either.
+  then starts a layer. A write already taken still gets its response, and reads go on. The PLL's lock clears the
+  register, so after a PLL restart with ``rst_n`` low both readies also stay low until the first ``s_axi_aclk``
+  edge from m + 2.
+* A running layer is lost without DONE or ``irq``, and its stream words not yet taken stay with the SoC. The SoC may
+  withdraw them, or go on offering them to the next layer. A layer end at edge n + 1 still sets DONE, and one from
+  edge n + 2 until the sequencer's reset sets none.
 * Every router queue, credit counter, PE and buffer slice is cleared. The partial-sum banks are cleared in 128
   cycles after the reset ends, which only delays the first layer.
 * ``s_axi_aclk`` and ``stream_clk`` keep running. The stream readies stay low until a layer opens them.
@@ -320,6 +330,7 @@ AXI read and write of one register in the same cycle       both are taken in tha
                                                            value before the write
 DONE set by a layer end at the edge of a clearing write    DONE reads 1 afterwards
 START written while BUSY                                   ignored without error (OKAY). Other CTRL bits are written
+START written at the edge that sets DONE                   ignored in the same way, since BUSY is 1 up to that edge
 START written while the core domain is in reset            not taken, since AWREADY and WREADY stay low until the
                                                            core logic leaves reset
 configuration written during a layer                       used from the next START
@@ -344,7 +355,7 @@ port                        dir  width edge             meaning
 ``rst_n``                   in   1     west             synchronous reset, active low, registered once at the pin
 ``tile_row``                in   1     west             row strap, tied at the top
 ``tile_col``                in   2     west             column strap, tied at the top
-``test_mode``               in   1     west             forces the tile's clock gates open
+``test_mode``               in   1     west             not read: the tile's clock gates take ``scan_en``
 ``scan_en``                 in   1     west             shift enable
 ``scan_in``                 in   4     west             chain inputs
 ``scan_out``                out  4     east             chain outputs, to ``scan_in`` of the next tile east

@@ -235,7 +235,8 @@ entry 2i, sign-extended, in data[31:0] and entry 2i + 1 in data[63:32] (0 when M
 on the final flit, dest = i, unit = PE position}``. Each entry carries a fresh bit, cleared as it is drained, so the
 half reads as zero at the start of its next job. The next job starts at once in the other half and stalls only if
 that half is still draining. The PE's output registers present the flit on the psm bus, and a granted flit leaves
-in that cycle. An idle PE has its clock gated through ``npu_clock_gate``.
+in that cycle. Synthesis puts the PE's registers that share a load enable behind clock gates, whose test enable is
+``scan_en``.
 
 Buffer slice
 ------------
@@ -294,7 +295,9 @@ after its injection, well before the ingresses open. For each block b and each t
 TILE_MASK, it sends one DRAIN flit (dest one-hot t) into that tile's row on the psm mesh and waits until the egress
 has taken the block's last OUT flit. The output order is therefore fixed by the layer and never by mesh timing.
 When both ingresses are done, every credit counter has been full for 2 cycles, the egress is empty and
-``ofm_out_valid`` is low, the sequencer closes the gate, sets DONE and pulses irq if enabled.
+``ofm_out_valid`` is low, the sequencer closes the gate, sets DONE and pulses irq if enabled. It drops its busy
+signal as it raises the end pulse, and the register block reads the pulse as busy too, so STATUS.BUSY stays 1 up to
+the register clock edge that sets DONE and a START written at that edge is ignored.
 
 The drain command travels east on the psm mesh, which carries nothing else eastward. On the wgt mesh it could wait
 behind weights of the next layer that wait for PE space, which waits for that very drain.
@@ -479,23 +482,25 @@ tiles and the top's mesh side: the ingresses, injection registers, credit counte
 registers, the sequencer, the reset logic and the root stay on the ungated branch, and between frames only that
 branch toggles. The enable is forced on while the core reset is asserted and for 16 cycles after it, so that the
 synchronous resets see clock edges. Otherwise the sequencer controls it as described above. The enable register
-sits beside the gate and is clocked ahead of the tree, so its path to the ICG keeps a full cycle. Leaf gates per PE
-and per idle router come on top.
+sits beside the gate and is clocked ahead of the tree, so its path to the ICG keeps a full cycle. The clock gates
+that synthesis inserts in the tiles come on top.
 
-**Register clock.** ``clk_axi`` is ``clk_core`` behind a second ICG at the root whose enable, ``axi_phase``,
-toggles on every core edge, so the gate passes every second core pulse. It rises with a core rising edge, falls
-with the next core falling edge and rises again two core cycles later, which the constraints write as ``-edges {1 2
-5}``. The high time is one
-high phase of the PLL output, not half of the 1818 ps period. The PLL's views carry no duty cycle, and its model and
-``clk_core`` in the constraints are at 50%, so the high time is 454.5 ps at ``pll_cfg_mult`` = 11, less the
-distortion of the tree and the pad driver. That distortion is read from the routed top.
+**Register clock.** ``clk_axi`` is ``clk_core`` behind a second ICG at the root whose enable follows ``axi_phase``,
+which toggles on every core edge, so the gate passes every second core pulse. It rises with a core rising edge,
+falls with the next core falling edge and rises again two core cycles later, which the constraints write as
+``-edges {1 2 5}``. The high time is one high phase of the PLL output, not half of the 1818 ps period. The PLL's
+views carry no duty cycle, and its model and ``clk_core`` in the constraints are at 50%, so the high time is
+454.5 ps at ``pll_cfg_mult`` = 11, less the distortion of the tree and the pad driver. That distortion is read from
+the routed top.
 
-``axi_phase`` is held low while the synchronized PLL lock (``lock_core``) is low, so ``s_axi_aclk`` stops while
-``pll_cfg_en`` is low and before the first lock. Neither reset stops it, since the SoC's AXI master runs on
-``s_axi_aclk``. A register clock edge needs ``lock_core`` high at the core edge before it, and the PLL drops LOCK
-only when ``pll_cfg_en`` falls, which also stops CLKOUT. Every completed read therefore returns STATUS.PLL_LOCK =
-1. The bit is kept for software that polls the block after configuring the PLL, since a read issued before the lock
-completes only once the clock runs.
+``axi_phase`` is held low while the synchronized PLL lock (``lock_core``) is low, but it has no reset and keeps its
+value while the PLL is stopped, and the ICG's latch would pass a 1 at the PLL's first edge. The gate's enable is
+therefore the AND of ``axi_phase`` and ``lock_core``, which is cleared at once while ``pll_cfg_en`` is low, so ``s_axi_aclk``
+has no edge before the lock and stops while ``pll_cfg_en`` is low. Neither reset stops it, since the SoC's AXI
+master runs on ``s_axi_aclk``. A register clock edge needs ``lock_core`` high at the core edge before it, and the
+PLL drops LOCK only when ``pll_cfg_en`` falls, which also stops CLKOUT. Every completed read therefore returns
+STATUS.PLL_LOCK = 1. The bit is kept for software that polls the block after configuring the PLL, since a read
+issued before the lock completes only once the clock runs.
 
 **Clock tree.** The root (mux, both ICGs and their enable registers) stands just outside the keep-out, level with
 the PLL's clock pin at about (62, 14). From there a trunk runs north through the west column to the horizontal
@@ -559,8 +564,8 @@ has 10 chains in all: ``scan_in[3:0]`` for row 0, ``[7:4]`` for row 1 and ``[9:8
   64 us at 100 MHz.
 * The flow swaps flops for SDFH cells of the same drive and threshold voltage and stitches them by location.
   Synchronizer flops stay out of the chains.
-* In shift mode ``test_mode`` is high and forces every clock gate open, ``scan_en`` is high, and ``rst_n`` and
-  ``s_axi_aresetn`` are held high.
+* In shift mode ``test_mode`` and ``scan_en`` are high, and ``rst_n`` and ``s_axi_aresetn`` are held high.
+  ``test_mode`` selects ``scan_clk`` and opens the top's clock gates, and the tiles' clock gates open on ``scan_en``.
 * The scan ports stand in the RTL (``scan_out`` driven 0) and are listed as inserted.
 
 Resets
@@ -568,8 +573,9 @@ Resets
 
 ``rst_n`` resets the core and array domains, and ``s_axi_aresetn`` the register interface. Each pin has its own
 two-flop synchronizer (``npu_sync``) in ``npu_reset_ctrl``, and each domain's ready and valid outputs are ANDed
-with its synchronizer output. Flops use synchronous reset, since ASAP7 has no scan flop with an asynchronous reset,
-and only the synchronizers have asynchronous clears.
+with its synchronizer output (the core domain's also with its array reset registers, below). Flops use synchronous
+reset, since ASAP7 has no scan flop with an asynchronous reset, and only the synchronizers have asynchronous
+clears.
 
 * While the PLL lock, synchronized on ``clk_core``, is low, a low reset pin clears its synchronizer at once, so the
   ports close without a clock. The lock synchronizer is cleared while ``pll_cfg_en`` is low, and the core domain is
@@ -593,24 +599,30 @@ synchronizer output ``core_reset_n`` (FF2)    clk_core    n + 1            m + 1
 register at each tile's ``rst_n`` pin         tile clk    n + 3            m + 3
 ============================================= =========== ================ ================
 
-* ``core_reset_n`` masks ``ifm_in_ready``, ``wgt_in_ready`` and ``ofm_out_valid`` and sets STATUS.CORE_RESET. It
-  also forces the array clock gate open through ``array_request`` and the gate's enable register.
+* ``core_reset_n`` sets STATUS.CORE_RESET and forces the array clock gate open through ``array_request`` and the
+  gate's enable register.
+* ``core_running``, the AND of ``core_reset_n``, ``array_delay`` and ``array_reset_n``, masks ``ifm_in_ready``,
+  ``wgt_in_ready``, ``ofm_out_valid``, STATUS.BUSY and the setting of DONE, and clears a START request. It falls
+  after edge n + 1 and rises after edge m + 3, two array edges after ``core_reset_n``, so these stay closed until
+  the core logic has been reset, for every allowed reset length and with the gate open or closed at edge n.
 * ``array_reset_n`` resets the sequencer (on ``clk_core``) and the top's mesh side (ingresses, injection registers,
   credit counters and egress). The register at each tile's pin resets that tile. All of them are cleared at edge
   n + 4 and run again from edge m + 4, so both ends of every link leave reset at the same edge and the credit
   counters agree. ``array_delay`` and the eight ``tile_reset_n`` registers are kept apart in synthesis, and each
   ``tile_reset_n`` register is placed beside its tile.
-* AWREADY and WREADY take ``core_reset_n`` through ``core_open``, a register on ``clk_axi`` without reset. They fall
-  at the first ``s_axi_aclk`` edge from n + 2 that samples ``core_reset_n`` low, so the last write completes at edge
-  n + 3 at the latest, before the core logic is cleared. They rise at the first ``s_axi_aclk`` edge from m + 2, so no
-  write completes while the core logic is held in reset. A write already taken is still answered.
+* AWREADY and WREADY take ``core_reset_n`` through ``core_open``, a register on ``clk_axi`` that ``lock_core``
+  clears. They fall at the first ``s_axi_aclk`` edge from n + 2 that samples ``core_reset_n`` low, so the last write
+  completes at edge n + 3 at the latest, before the core logic is cleared. They rise at the first ``s_axi_aclk``
+  edge from m + 2, also after a PLL restart with ``rst_n`` low, so no write completes while the core logic is held
+  in reset. A write already taken is still answered.
 * If the array gate was closed at edge n (an idle block), the enable register sets it at edge n + 2 and the first
   ``clk_array`` edge is n + 3. The chain's ``clk_array`` registers then fall one edge later, and the core logic is
   cleared at edge n + 5. Nothing behind the ports runs in that case, and the release is at m + 4 either way, since
   the gate is held open from n + 3 until 16 cycles after ``array_reset_n`` rises.
-* A pin low for a single edge (m = n + 1) with the gate closed reaches no ``clk_array`` register, and one with the
-  gate open may be missed by ``core_open``. The interface notes therefore require ``rst_n`` to stay low for at
-  least two core periods, which gives m >= n + 2.
+* A pin sampled low by a single edge (m = n + 1) with the gate closed reaches no ``clk_array`` register, and one
+  with the gate open may be missed by ``core_open``. A pulse of exactly two core periods can give m = n + 1 when
+  both of its edges fall in the synchronizer's setup and hold window. The interface notes therefore require
+  ``rst_n`` to stay low for at least three core periods (2727 ps at ``pll_cfg_mult`` = 11), which gives m >= n + 2.
 
 The interface notes state what each reset alone does at the ports.
 

@@ -36,10 +36,18 @@ cycle into the slot that is free at the end of   ``ifm_in_valid``; 75 of them we
 the cycle; only the slot count takes the accept  the accept reached through three gates and 334 ps of data path (run
                                                  route-top-eighth). A word that is not accepted lies in a slot that
                                                  the count leaves out
+top control (12526fc): the register clock gate's  bench runs ``aclk_lock``, ``done_edge``, ``reset_short`` and
+enable also takes the synchronized lock; STATUS   ``relock_write`` and the four-state simulation failed on the frozen
+BUSY and the START acceptance count the           RTL: ``s_axi_aclk`` pulsed 455 ps after ``pll_cfg_en`` rose; a
+sequencer's end pulse; the stream readies,        STATUS read at the edge that sets DONE returned 0x4; after a reset
+``ofm_out_valid``, DONE and BUSY wait for both    sampled by two core edges a stream word was taken at edge n + 4, as
+array reset registers (``core_running``); the     the ingress was cleared; AWREADY and WREADY opened at the first
+lock clears ``core_open``                         register edge after a PLL restart with ``rst_n`` low
 ================================================ =====================================================================
 
-The top bench (10 runs, 12 since the reset and PLL runs of review rows V5 and V6) and the tile bench pass after each
-change, and the workload keeps 89.6% of the MAC slots busy.
+The top bench (10 runs, 12 since the reset and PLL runs of review rows V5 and V6, and 12 since the four runs of the
+top control repair, with the five layer runs joined into ``+test=layers``) and the tile bench pass after each change,
+and the workload keeps 89.6% of the MAC slots busy.
 
 Outlines
 --------

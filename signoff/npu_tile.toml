@@ -58,7 +58,8 @@ names = ["*_n_in_data", "*_n_in_tag", "*_n_in_valid", "*_s_in_data", "*_s_in_tag
          "wgt_e_in_data", "wgt_e_in_tag", "wgt_e_in_valid", "act_w_out_credit", "wgt_w_out_credit"]
 reason = "mesh ports that no router builds are not read"
 
-# The tile holds no clock gate, so test mode has nothing to open in it; the pin stays in the interface.
+# The tile's clock gates are inserted by synthesis and take scan_en, so the tile does not read test_mode. The pin
+# stays in the interface.
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
