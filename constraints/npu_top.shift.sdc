@@ -56,7 +56,7 @@ set_false_path -hold -from $reset_inputs
 set_max_delay -ignore_clock_latency 10000 -through [get_pins u_pll/LOCK]
 set_false_path -hold -through [get_pins u_pll/LOCK]
 
-# The configuration ports and EN, which also clears the lock synchronizer.
+# The configuration ports and EN, which also clears the lock synchronizer and the register clock divider.
 set pll_config [get_ports {pll_cfg_en pll_cfg_mult*}]
 # The configuration is static while EN is high, so these ports are bounded to one reference cycle, with no hold.
 set_max_delay -ignore_clock_latency 10000 -from $pll_config

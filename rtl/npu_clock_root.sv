@@ -15,7 +15,6 @@ module npu_clock_root (
 );
 
   logic axi_phase;
-  logic axi_enable;
   logic array_enable;
 
   // ROOT
@@ -40,21 +39,22 @@ module npu_clock_root (
   // period in 1818 ps.
   // The phase follows the synchronized lock instead of either reset, so neither reset stops s_axi_aclk.
   // The PLL drops LOCK only when EN falls, which also stops CLKOUT, so after the first lock it runs on.
-  always_ff @(posedge clk_core) begin
-    if (!lock_core) begin
+  // EN also clears the phase at once, since the gate's latch passes the phase at the PLL's first edge and the
+  // phase would otherwise keep its power-up value or its value from before a PLL stop. The enable is not
+  // gated with the synchronized lock, whose register is clocked with the stream registers, far behind the gate.
+  always_ff @(posedge clk_core or negedge pll_enable) begin
+    if (!pll_enable) begin
+      axi_phase <= 1'b0;
+    end else if (!lock_core) begin
       axi_phase <= 1'b0;
     end else begin
       axi_phase <= ~axi_phase;
     end
   end
 
-  // The phase keeps its value while the PLL is stopped, and the gate's latch passes it at the PLL's first
-  // edge, so the synchronized lock, which EN clears at once, also holds the enable low.
-  assign axi_enable = axi_phase & lock_core;
-
   npu_clock_gate u_axi_gate (
     .clk         (clk_core),
-    .enable      (axi_enable),
+    .enable      (axi_phase),
     .test_enable (test_mode),
     .gated_clk   (clk_axi)
   );

@@ -229,9 +229,9 @@ reason = "LOCK comes from the reference clock and is synchronized on the root cl
 [[crossing]]
 scheme = "reset"
 from = ["pll_cfg_en"]
-to = ["u_clock_root.u_lock_sync.first_stage", "u_clock_root.u_lock_sync.sync_out"]
+to = ["u_clock_root.u_lock_sync.first_stage", "u_clock_root.u_lock_sync.sync_out", "u_clock_root.axi_phase"]
 modes = ["func"]
-reason = "EN low clears both stages of the lock synchronizer, which then restarts from the PLL's next lock"
+reason = "EN low clears both stages of the lock synchronizer, which then restarts from the PLL's next lock, and the register clock divider; EN rises 64 reference cycles before the lock, while the core clock is stopped"
 
 [[crossing]]
 scheme = "other"
