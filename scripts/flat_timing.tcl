@@ -180,47 +180,77 @@ mark annotation
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 
-# TEST MODE AT THE CLOCK GATES
-# In shift mode the SDC holds test_mode at 1, which reaches the clock gates' SE pins, and OpenSTA then
-# disables the gates' CLK to GCLK arc: everything behind the array gate, the tiles included, would go
-# untimed. The constant is set instead on every pin it reaches through buffers and inverters, except
-# those SE pins, which the gate passes the clock for at either value, and the SDC is read without its
+# TEST PORTS AT THE CLOCK GATES
+# In shift mode the SDC holds test_mode and scan_en at 1. test_mode reaches the top's clock gates' SE
+# pins and scan_en those of the tiles' gates, and OpenSTA then passes only the falling edge from a
+# gate's CLK to its GCLK, so the registers behind the top's array gate and behind every tile gate went
+# untimed (66,288 unconstrained endpoints with scan_en held, run route-top-clones). Each port's constant
+# is set instead on every leaf pin that it reaches through buffers and inverters, inside the tiles too,
+# except the clock gates' SE pins, which pass the clock at either value, and the SDC is read without its
 # own line for the port. This is done before the SDC is read, since the SDC takes its port reference
 # from the registers' mean clock arrival then: read with the port held, the registers behind the gates
 # dropped out of that mean, and the reference was an ungated reset register 44 ps before the mean of
 # all registers (run route-top-eighth, shift mode at SS).
-if {$mode eq "shift"} {
-  # the port's net has the port's name (get_nets takes no port)
-  set frontier [list [list [get_nets test_mode] 1]]
-  set held 0
+set held_ports {test_mode scan_en}
+set open_gates {}
+set constant_enables {}
+proc hold_beside_clock_gates {port value} {
+  set held {0 {} 1 {}}
+  set gates 0
+  set frontier [list [list [sta::get_port_pin [get_ports $port]] $value]]
   while {[llength $frontier]} {
-    lassign [lindex $frontier 0] net value
+    lassign [lindex $frontier 0] driver value
     set frontier [lrange $frontier 1 end]
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    # The timing graph is flat, so a driver's wire edges reach its loads inside the tiles.
+    set edges [[lindex [$driver vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ne "wire"} continue
+      set pin [$edge to_pin]
+      if {[$pin is_top_level_port]} {
+        dict lappend held $value $pin
+        continue
+      }
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
-      if {[regexp {^(BUF|INV)} $master]} {
+      # Liberty tells the buffers, so the hold buffers (HB4xp67) that repair put in front of 7 of the
+      # tile's gates are followed too.
+      set function [get_property $cell liberty_cell]
+      if {[$function is_buffer] || [$function is_inverter]} {
         set output [get_pins -of_objects $cell -filter "direction == output"]
-        lappend frontier [list [get_nets -of_objects $output] [expr {[string match INV* $master] ? !$value : $value}]]
+        lappend frontier [list $output [expr {[$function is_inverter] ? !$value : $value}]]
       } elseif {[string match ICG* $master] && [get_property $pin lib_pin_name] eq "SE"} {
-        continue
+        incr gates
+        if {$value} { lappend ::open_gates $cell }
       } else {
-        set_case_analysis $value $pin
-        incr held
+        dict lappend held $value $pin
       }
     }
+    $edges finish
   }
-  puts "test_mode held at $held pins beside the clock gates' SE"
+  dict for {level pins} $held {
+    if {[llength $pins]} { set_case_analysis $level $pins }
+  }
+  puts "$port held at [llength [concat {*}[dict values $held]]] pins beside $gates clock gates' SE"
+}
+
+if {$mode eq "shift"} {
   set file [open [require_file $sdc]]
   set lines [split [read $file] \n]
   close $file
-  set kept [lsearch -all -inline -not -exact $lines {set_case_analysis 1 [get_ports test_mode]}]
-  if {[llength $kept] != [llength $lines] - 1} { stop "$sdc has no single line 'set_case_analysis 1 \[get_ports test_mode\]'" }
-  set sdc $out/shift_without_test_mode.sdc
+  foreach port $held_ports {
+    hold_beside_clock_gates $port 1
+    set line "set_case_analysis 1 \[get_ports $port\]"
+    set kept [lsearch -all -inline -not -exact $lines $line]
+    if {[llength $kept] != [llength $lines] - 1} { stop "$sdc has no single line '$line'" }
+    set lines $kept
+  }
+  set sdc $out/shift_without_test_ports.sdc
   set file [open $sdc w]
-  puts -nonewline $file [join $kept \n]
+  puts -nonewline $file [join $lines \n]
   close $file
 }
+
 # PORT REFERENCE
 # The top's SDC counts its port budgets from the register nearest its registers' mean clock arrival
 # (at_mean_arrival). In the top's own sign-off the tiles are blocks, so that mean is over the top's
@@ -264,15 +294,49 @@ quietly "SDC $sdc" read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 foreach name [lsort [array names ::clock_arrival::chosen]] { puts "port reference $name" }
 if {$mode eq "shift"} {
-  # The port then drives the gates' SE pins, which need a clock to be timed: it is taken as launched by
-  # the scan clock. So are the two resets, which the shift SDC bounds by a maximum delay alone, as the
-  # functional SDC gives them their own clock at no delay; otherwise the synchronizers' first stages
-  # read as unconstrained endpoints.
-  set_input_delay -clock clk_scan 0 [get_ports {test_mode rst_n s_axi_aresetn}]
-  # test_mode stands at 1 for the whole of this mode, which the SDC states by case analysis, so sign-off
-  # times no path from it; it gets a clock here only so that the gates' SE pins are constrained, and no hold.
-  set_false_path -hold -from [get_ports test_mode]
+  # The held ports then drive the gates' SE pins, which need a clock to be timed: they are taken as
+  # launched by the scan clock. So are the two resets, which the shift SDC bounds by a maximum delay
+  # alone, as the functional SDC gives them their own clock at no delay; otherwise the synchronizers'
+  # first stages read as unconstrained endpoints. A design without those resets (the self-test's toy)
+  # has none to clock, and a reset that is missing leaves its synchronizer unconstrained, which fails below.
+  set_input_delay -clock clk_scan 0 [get_ports $held_ports]
+  set resets [get_ports -quiet {rst_n s_axi_aresetn}]
+  if {[llength $resets]} { set_input_delay -clock clk_scan 0 $resets }
+  # Both ports stand at 1 for the whole of this mode, which the SDC states by case analysis, so sign-off
+  # times no path from them; they get a clock here only so that the gates' SE pins are constrained, and no hold.
+  set_false_path -hold -from [get_ports $held_ports]
 }
+
+# CLOCK GATES WITH A CONSTANT ENABLE
+# A constant ENA makes OpenSTA hold GCLK constant whatever SE is. In the tiles of column 3 the top's
+# east-edge ties hold 12 gates' ENA at 0, so in shift mode, where SE at 1 opens them, the scan inputs
+# that follow their flops on the chains read as unconstrained, and in the functional mode, where those
+# flops never clock, 638 such scan inputs did (the tile's final netlist with the placed top). Every gate
+# with a constant ENA therefore gets a don't-care ENA in both modes, so that its registers are timed as
+# if it passed the clock. In the functional mode that times paths that never occur, which can only add
+# misses. The timer then warns once for each such pin that the propagated value differs, and the pin,
+# which carries no path, is left out of the unconstrained endpoints below by name.
+set gate_count 0
+foreach cell [get_cells -hierarchical *] {
+  if {![string match ICG* [get_property $cell ref_name]]} continue
+  incr gate_count
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} { lappend constant_enables $pin }
+}
+if {[llength $constant_enables]} {
+  set_logic_dc $constant_enables
+  sta::redirect_string_begin
+  sta::pin_sim_logic_value [lindex $constant_enables 0]
+  set sim_messages [sta::redirect_string_end]
+  set differing [regexp -all -line {^Warning 1521: propagated logic value [01] differs from constraint value of X on pin \S+/ENA\.$} $sim_messages]
+  set messages [regexp -all -line {^(Warning|Error)} $sim_messages]
+  if {$differing != [llength $constant_enables] || $messages != $differing} {
+    puts $sim_messages
+    stop "don't-care ENA at [llength $constant_enables] clock gates gave $differing expected and [expr {$messages - $differing}] other messages"
+  }
+}
+puts "ENA set to don't care at [llength $constant_enables] of $gate_count clock gates, [llength $open_gates] of them opened by SE"
+set excused_enables [lmap pin $constant_enables {get_full_name $pin}]
 
 # The kit's SRAM views are typical only, so their delays carry 10% either way, as in the tile's
 # constraints, which are not read here.
@@ -312,6 +376,8 @@ foreach clock [all_clocks] {
   }
 }
 set open_ends [lmap name $open_ends { expr {$name in $clock_ports ? [continue] : $name} }]
+set open_ends [lmap name $open_ends { expr {$name in $excused_enables ? [continue] : $name} }]
+if {[llength $excused_enables]} { puts "unconstrained endpoints: [llength $excused_enables] don't-care clock gate enables left out" }
 if {[llength $open_ends]} {
   set in_tiles 0
   foreach name $open_ends {

@@ -22,11 +22,12 @@ flat-timing:
 # its own message. make -j4 runs four cases at a time.
 FLAT_CASES := $(BUILD)/flat_timing/selftest
 FLAT_CASE_FILES := tests/cases/flat_timing
-FLAT_TOY = python3 scripts/flat_timing.py --top toy_top --tile toy_tile --sessions func:SS \
+FLAT_TOY = python3 scripts/flat_timing.py --top toy_top --tile toy_tile \
   --sdc $(FLAT_CASE_FILES)/toy_top.sdc --top-netlist $(FLAT_CASES)/toy_top.v --top-spef $(FLAT_CASES)/toy_top.spef \
   --tile-netlist $(FLAT_CASES)/toy_tile.v --tile-spef $(FLAT_CASES)/toy_tile.spef
 
-# Each case has its arguments and the line that its log must hold.
+# Each case has its arguments and the line that its log must hold, and runs the functional mode unless
+# it names a session.
 flat_args_good :=
 flat_expect_good := ^PASS hold
 flat_args_estimate := --top-estimate
@@ -56,9 +57,28 @@ flat_args_gate_stopped := --sdc $(FLAT_CASES)/toy_top_shift.sdc
 flat_expect_gate_stopped := ^FAIL [0-9]* unconstrained endpoints, 4 of them in tiles
 flat_args_top_reference := --sdc $(FLAT_CASES)/toy_top_reference.sdc
 flat_expect_top_reference := ^port reference clk,\(input\|output\)_stage
-FLAT_PASSING := good estimate top_reference
+flat_gated := --top-netlist $(FLAT_CASES)/toy_top_gated.v --top-spef $(FLAT_CASES)/toy_top_gated.spef \
+  --tile-netlist $(FLAT_CASES)/toy_tile_gated.v --tile-spef $(FLAT_CASES)/toy_tile_gated.spef
+flat_args_scan_shift := $(flat_gated) --sdc $(FLAT_CASES)/toy_top_scan.sdc
+flat_session_scan_shift := shift:SS
+flat_expect_scan_shift := ^PASS hold shift SS
+flat_args_scan_gate_tied := $(flat_gated) --sdc $(FLAT_CASES)/toy_top_scan.sdc \
+  --tile-netlist $(FLAT_CASES)/toy_tile_gate_tied.v --tile-spef $(FLAT_CASES)/toy_tile_gate_tied.spef
+flat_session_scan_gate_tied := shift:SS
+flat_expect_scan_gate_tied := ^FAIL [0-9]* unconstrained endpoints, 2 of them in tiles
+flat_args_scan_enable_tied := $(flat_gated) --sdc $(FLAT_CASES)/toy_top_scan.sdc \
+  --tile-netlist $(FLAT_CASES)/toy_tile_enable_tied.v --tile-spef $(FLAT_CASES)/toy_tile_enable_tied.spef
+flat_session_scan_enable_tied := shift:SS
+flat_expect_scan_enable_tied := ^ENA set to don.t care at 2 of 3 clock gates, 3 of them opened by SE
+flat_args_func_enable_tied := $(flat_gated) --sdc $(FLAT_CASES)/toy_top_gated_func.sdc --tile-netlist $(FLAT_CASES)/toy_tile_enable_tied.v \
+  --tile-spef $(FLAT_CASES)/toy_tile_enable_tied.spef
+flat_expect_func_enable_tied := ^ENA set to don.t care at 2 of 3 clock gates, 0 of them opened by SE
+flat_args_scan_unheld := $(flat_gated) --sdc $(FLAT_CASES)/toy_top_scan_unheld.sdc
+flat_session_scan_unheld := shift:SS
+flat_expect_scan_unheld := ^FAIL .* has no single line .set_case_analysis 1 .get_ports scan_en
+FLAT_PASSING := good estimate top_reference scan_shift scan_enable_tied func_enable_tied
 FLAT_FAILING := miss tile_cut tile_port_cut top_cut estimate_tile_cut top_missing spef_renamed unlinked sdc_error \
-  unconstrained gate_stopped
+  unconstrained gate_stopped scan_gate_tied scan_unheld
 
 .PHONY: flat-timing-selftest
 flat-timing-selftest: $(addprefix flat-timing-case-,$(FLAT_PASSING) $(FLAT_FAILING))
@@ -68,8 +88,9 @@ $(FLAT_CASES)/toy_top.v: $(FLAT_CASE_FILES)/make_case.py $(FLAT_CASE_FILES)/toy_
 	python3 $< $(FLAT_CASES)
 
 flat-timing-case-%: $(FLAT_CASES)/toy_top.v
-	@TOY_PERIOD=$(or $(flat_period_$*),909) $(FLAT_TOY) $(flat_args_$*) --out $(FLAT_CASES)/$* > $(FLAT_CASES)/$*.out; \
-	  code=$$?; log=$(FLAT_CASES)/$*/func.SS/sta.log; \
+	@TOY_PERIOD=$(or $(flat_period_$*),909) $(FLAT_TOY) --sessions $(or $(flat_session_$*),func:SS) $(flat_args_$*) \
+	  --out $(FLAT_CASES)/$* > $(FLAT_CASES)/$*.out; \
+	  code=$$?; log=$(FLAT_CASES)/$*/$(subst :,.,$(or $(flat_session_$*),func:SS))/sta.log; \
 	  if [ -n "$(filter $*,$(FLAT_PASSING))" ] && [ $$code != 0 ]; then echo "case $* failed"; exit 1; fi; \
 	  if [ -n "$(filter $*,$(FLAT_FAILING))" ] && [ $$code = 0 ]; then echo "case $* passed"; exit 1; fi; \
 	  grep -q '$(flat_expect_$*)' $$log || { echo "case $*: no line '$(flat_expect_$*)' in $$log"; exit 1; }; \

@@ -1,5 +1,6 @@
 import argparse
 import pathlib
+import re
 
 CONSTRAINTS = pathlib.Path(__file__).resolve().parent / "toy_top.sdc"
 
@@ -8,8 +9,12 @@ CELLS = {
     "BUFx2_ASAP7_75t_R": (["A"], ["Y"]),
     "BUFx4_ASAP7_75t_R": (["A"], ["Y"]),
     "INVx1_ASAP7_75t_R": (["A"], ["Y"]),
+    "HB1xp67_ASAP7_75t_R": (["A"], ["Y"]),
     "DFFHQNx1_ASAP7_75t_R": (["CLK", "D"], ["QN"]),
     "ICGx1_ASAP7_75t_R": (["CLK", "ENA", "SE"], ["GCLK"]),
+    "SDFHx1_ASAP7_75t_R": (["CLK", "D", "SE", "SI"], ["QN"]),
+    "TIEHIx1_ASAP7_75t_R": ([], ["H"]),
+    "TIELOx1_ASAP7_75t_R": ([], ["L"]),
 }
 
 # TILE
@@ -41,6 +46,38 @@ TOP_INSTANCES = [
     ("output_stage", "DFFHQNx1_ASAP7_75t_R", {"CLK": "clock_trunk", "D": "link_out_b", "QN": "data_out"}),
 ]
 
+# GATED TILE
+# For the shift mode, each tile also has a clock gate with scan_en on its SE, through a hold buffer as
+# the tile's repair puts them, and a scan register behind it, which feeds an ungated register: a gate
+# that passes no rising edge leaves that register's D without an arrival.
+GATED_TILE_PORTS = TILE_PORTS + [("scan_en", "input")]
+GATED_TILE_INSTANCES = TILE_INSTANCES + [
+    ("scan_buffer", "HB1xp67_ASAP7_75t_R", {"A": "scan_en", "Y": "scan_enable"}),
+    ("clock_gate", "ICGx1_ASAP7_75t_R", {"CLK": "clock_leaf", "ENA": "first_q", "SE": "scan_enable",
+                                         "GCLK": "clock_gated"}),
+    ("held_stage", "SDFHx1_ASAP7_75t_R", {"CLK": "clock_gated", "D": "chain_0", "SE": "scan_enable",
+                                          "SI": "second_q", "QN": "held_q"}),
+    ("park_stage", "DFFHQNx1_ASAP7_75t_R", {"CLK": "clock_leaf", "D": "held_q", "QN": "park_q"}),
+]
+GATED_TOP_PORTS = TOP_PORTS + [("scan_en", "input")]
+GATED_TOP_INSTANCES = [("scan_root", "BUFx4_ASAP7_75t_R", {"A": "scan_en", "Y": "scan_enable"})] + [
+    (name, cell, {**pins, "scan_en": "scan_enable"} if cell == "toy_tile" else pins)
+    for name, cell, pins in TOP_INSTANCES
+]
+
+# The faulty copy: the tile's gate has its SE on a tie, which no case analysis of scan_en reaches.
+TIED_TILE_INSTANCES = [
+    (name, cell, {**pins, "SE": "gate_test"} if name == "clock_gate" else pins)
+    for name, cell, pins in GATED_TILE_INSTANCES
+] + [("gate_tie", "TIEHIx1_ASAP7_75t_R", {"H": "gate_test"})]
+
+# A sound copy: the gate's ENA on a tie low, as the top's edge ties hold some of the design's gates, which
+# SE at 1 still opens in the shift mode.
+SHUT_TILE_INSTANCES = [
+    (name, cell, {**pins, "ENA": "gate_enable"} if name == "clock_gate" else pins)
+    for name, cell, pins in GATED_TILE_INSTANCES
+] + [("enable_tie", "TIELOx1_ASAP7_75t_R", {"L": "gate_enable"})]
+
 
 def verilog(module, ports, instances):
     lines = [f"module {module} ({', '.join(name for name, _ in ports)});"]
@@ -55,20 +92,20 @@ def verilog(module, ports, instances):
     return "\n".join(lines) + "\n"
 
 
-def direction(cell, pin):
+def direction(cell, pin, tile_ports):
     if cell in CELLS:
         return "O" if pin in CELLS[cell][1] else "I"
-    return "O" if dict(TILE_PORTS)[pin] == "output" else "I"
+    return "O" if dict(tile_ports)[pin] == "output" else "I"
 
 
-def spef(design, ports, instances):
+def spef(design, ports, instances, tile_ports=TILE_PORTS):
     port_direction = {name: ("I" if kind == "input" else "O") for name, kind in ports}
     nets = {}
     for name in port_direction:
         nets.setdefault(name, []).append(("*P", name, port_direction[name]))
     for name, cell, pins in instances:
         for pin, net in pins.items():
-            nets.setdefault(net, []).append(("*I", f"{name}:{pin}", direction(cell, pin)))
+            nets.setdefault(net, []).append(("*I", f"{name}:{pin}", direction(cell, pin, tile_ports)))
     lines = [
         '*SPEF "ieee 1481-1999"', f'*DESIGN "{design}"', '*DATE "0"', '*VENDOR "CAPERS-NPU"',
         '*PROGRAM "make_case.py"', '*VERSION "1"', '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"',
@@ -110,6 +147,9 @@ def main():
 
     tile_spef = spef("toy_tile", TILE_PORTS, TILE_INSTANCES)
     top_spef = spef("toy_top", TOP_PORTS, TOP_INSTANCES)
+    # the shift mode's SDC, on the scan clock, with both test ports held as the design's shift SDC holds them
+    scan_constraints = (re.sub(r"(-name|-clock|get_clocks) clk\b", r"\1 clk_scan", CONSTRAINTS.read_text())
+                        + "set_case_analysis 1 [get_ports test_mode]\nset_case_analysis 1 [get_ports scan_en]\n")
     files = {
         "toy_tile.v": verilog("toy_tile", TILE_PORTS, TILE_INSTANCES),
         "toy_top.v": verilog("toy_top", TOP_PORTS, TOP_INSTANCES),
@@ -131,6 +171,19 @@ def main():
         + "set_output_delay {*}$outside -min 0 [get_ports data_out]\n",
         "toy_top_open.sdc": "".join(line for line in CONSTRAINTS.read_text().splitlines(keepends=True)
                                     if "set_output_delay" not in line),
+        # shift mode with a clock gate in each tile
+        "toy_tile_gated.v": verilog("toy_tile", GATED_TILE_PORTS, GATED_TILE_INSTANCES),
+        "toy_tile_gated.spef": spef("toy_tile", GATED_TILE_PORTS, GATED_TILE_INSTANCES),
+        "toy_top_gated.v": verilog("toy_top", GATED_TOP_PORTS, GATED_TOP_INSTANCES),
+        "toy_top_gated.spef": spef("toy_top", GATED_TOP_PORTS, GATED_TOP_INSTANCES, GATED_TILE_PORTS),
+        "toy_top_scan.sdc": scan_constraints,
+        "toy_tile_gate_tied.v": verilog("toy_tile", GATED_TILE_PORTS, TIED_TILE_INSTANCES),
+        "toy_tile_gate_tied.spef": spef("toy_tile", GATED_TILE_PORTS, TIED_TILE_INSTANCES),
+        "toy_tile_enable_tied.v": verilog("toy_tile", GATED_TILE_PORTS, SHUT_TILE_INSTANCES),
+        "toy_tile_enable_tied.spef": spef("toy_tile", GATED_TILE_PORTS, SHUT_TILE_INSTANCES),
+        "toy_top_scan_unheld.sdc": scan_constraints.replace("set_case_analysis 1 [get_ports scan_en]\n", ""),
+        # the functional mode holds scan_en at 0, so a gate whose ENA is tied shuts its registers
+        "toy_top_gated_func.sdc": CONSTRAINTS.read_text() + "set_case_analysis 0 [get_ports scan_en]\n",
     }
     for name, text in files.items():
         (folder / name).write_text(text)
