@@ -35,3 +35,5 @@ route-tile-clones-first,npu_tile,grt,-8.82,-26.0,8.71,0,,,46471,uncommitted
 route-tile-clones-second,npu_tile,signoff,-4.8,-4.8,0.1,0,,,,uncommitted
 route-tile-clones,npu_tile,signoff,0.1,0,5.1,0,0,6576,46656,9f85918
 route-top-clones,npu_top,signoff,18.7,,2.5,0,,,18646,4314e1c
+route-top-repair-first,npu_top,cts,-133.5,-133.5,,,,,,12526fc
+route-top-repair,npu_top,signoff,14.0,,-2.1,0,0,2375,18903,37d3809

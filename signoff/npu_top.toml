@@ -229,9 +229,16 @@ reason = "LOCK comes from the reference clock and is synchronized on the root cl
 [[crossing]]
 scheme = "reset"
 from = ["pll_cfg_en"]
-to = ["u_clock_root.u_lock_sync.first_stage", "u_clock_root.u_lock_sync.sync_out", "u_clock_root.axi_phase"]
+to = ["u_clock_root.u_lock_sync.first_stage", "u_clock_root.u_lock_sync.sync_out"]
 modes = ["func"]
-reason = "EN low clears both stages of the lock synchronizer, which then restarts from the PLL's next lock, and the register clock divider; EN rises 64 reference cycles before the lock, while the core clock is stopped"
+reason = "EN low clears both stages of the lock synchronizer, which then restarts from the PLL's next lock"
+
+[[crossing]]
+scheme = "other"
+from = ["pll_cfg_en"]
+to = ["u_clock_root.axi_phase"]
+modes = ["func"]
+reason = "EN low clears the register clock divider, whose value the gate's latch passes at the PLL's first edge; EN rises before that edge, and the divider's synchronous clear on the unlocked lock synchronizer then holds it at 0 until the lock, so its release changes nothing (bench run aclk_lock)"
 
 [[crossing]]
 scheme = "other"

@@ -6,28 +6,27 @@ routers and a buffer slice) sit in two rows of four beside the top partition (`n
 clock root, the AXI4-Lite registers, the layer sequencer and the stream ports. Weights are stored without their
 zeros, so a PE spends its cycles only on nonzero weights.
 
-![Routed top (run route-top-tenth): the PLL in its keep-out at the south-west corner, the top's logic and wires in the west column, the eight tiles as blocks, and the clock and link wires in the channels](runs/img/route-top-tenth.png)
+![Routed top (run route-top-repair): the PLL in its keep-out at the south-west corner, the top's logic and wires in the west column, the eight tiles as blocks, and the clock and link wires in the channels](runs/img/route-top-repair.png)
 
-**Status: release 1.0 (commit 7daccf3) stands; release 1.1, the area recovery, is under way on this branch and
-is not released.** Its tile passes sign-off: `signoff run signoff/npu_tile.toml --record` gave `SIGNOFF PASS
-npu_tile: 28 passed` on the routed tile of run route-tile-clones (commit 9f85918), with 46,656 placed cells against
-release 1.0's 59,764, a 130.68 um die against 139.86 um, and 41.1 mW against 51.0 mW at SS. The top was rebuilt on
-that tile (run route-top-clones), and its sign-off run gave `SIGNOFF FAIL npu_top: 26 passed; failed: lvs,
-electrical, record; open: mutants`, at 338.4 mW for the whole block (417.3 mW) on a 182,283 um2 die (206,834 um2).
-It meets setup and hold in both modes at every corner, and its clocks, IR drop and DRC on the windows drawn pass;
-it fails on slew (one scan enable buffer and six tile inputs) and on LVS, where 128 groups of
-tile output pins read shorted because the tile's shared ties drive several bits of a constant output bus from one
-tie net. Both stand in `signoff/pending`; the LVS miss needs one tie a port bit in the tile and both levels built
-again. `make flat-timing` fails on the gated tiles (OpenSTA leaves registers behind a clock gate whose test enable
-is held untimed), and `make signoff RELEASE=1` has not been run on release 1.1. In release 1.0 the tile is signed
-off and the top is not (its mutants, 25 of 30 against 26, the one open item). The RTL and the testbench are those
-of release 1.0: the recovery changed only the flow.
+**Status: release 1.0 (commit 7daccf3) stands. Since then the top's control RTL has been repaired (commits 12526fc
+and 37d3809, below) and the top laid out again from it on the release 1.1 tile (run route-top-repair); release 1.1,
+the area recovery, waits for that repair and is not released.** The tile, whose RTL is unchanged, was rebuilt
+from the committed files and repeated run route-tile-clones figure for figure: with the new bench, `signoff run
+signoff/npu_tile.toml --record` gave `SIGNOFF PASS npu_tile: 28 passed` (46,656 placed cells, 41.1 mW at SS). The
+top's sign-off run gave `SIGNOFF FAIL npu_top: 24 passed; failed: crossings, slack; open: mutants, lvs, electrical`
+at 338.2 mW for the whole block. The crossing failure was the new clear of the register clock divider by
+`pll_cfg_en`, which the configuration now lists as its own crossing with its reason, and `--only crossings` then
+passed. The top meets setup in both modes at every corner (+14.0 ps at SS) and hold everywhere except seven
+`ofm_out_data` bits at FF (-2.07 ps), and fails on slew at six tile inputs (0.067 ns against 0.05 ns) and on LVS,
+where 128 groups of tile output pins read shorted through the tile's shared ties. All three stand in
+`signoff/pending`. `make flat-timing` now times every endpoint of both levels and fails only on the same seven
+output bits. The top's mutants stay at 25 of 30 against 26.
 
 ## Targets and measured results
 
 Release 1.0 figures come from run route-top-tenth (tile as in route-tile-pes3-140) at commits 0c85a25, 2cafae3 and
-cb41e9c; release 1.1 figures from runs route-tile-clones (commit 9f85918) and route-top-clones (commit 4314e1c and the
-recipe's later steps by hand; see its record). "Not built" marks a release 1.1 figure whose run has not been made.
+cb41e9c; release 1.1 figures from runs route-tile-clones (commit 9f85918, rebuilt unchanged at f40719a) and
+route-top-repair (commit 37d3809, the repaired control RTL; sign-off at 085c497). "Not built" marks a release 1.1 figure whose run has not been made.
 
 | target | specification | release 1.0 | release 1.1 | run (record in `runs/`) |
 |---|---|---|---|---|
@@ -39,24 +38,24 @@ recipe's later steps by hand; see its record). "Not built" marks a release 1.1 f
 | tile leakage at SS | below release 1.0 | 1.729 mW | 1.467 mW | route-tile-pes3-140; route-tile-clones |
 | tile utilization | 53% on the routed tile | 52.9% (cells 7,804 um2, SRAMs 2,230 um2, core 18,961 um2) | 53.7% (cells 6,638 um2, SRAMs 2,230 um2, core 16,517 um2) | route-tile-pes3-140; route-tile-clones, `make check-floorplan-tile-final` |
 | tile clock | clock-pin slew at most 60 ps at TT; port registers within 45.45 ps of the mean | met; register insertion 188.0 ps at SS | 51.9 ps slew, port skew 19.2 ps; register insertion 223.5 ps at SS | route-tile-pes3-140; route-tile-clones, `make tile-insertion` |
-| core clock, top, setup at SS | 909 ps | +8.5 ps routed and extracted, sign-off | met: +18.7 ps (worst path of the sign-off reports; slack check passed) | route-top-tenth; route-top-clones |
-| hold, top | no violation | met in both modes at SS, TT and FF (functional +9.7, +6.4, +6.0 ps; shift +21.4, +20.8, +8.2 ps), sign-off | met in both modes at SS, TT and FF (functional +11.5, +5.1, +2.5 ps; shift +21.3, +19.3, +7.9 ps), sign-off | route-top-tenth; route-top-clones |
-| stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | met in both modes | met in both modes (slack and sdc checks passed) | route-top-tenth; route-top-clones |
-| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 563.1 to 599.4 ps at SS; core port registers 799.3 to 828.1 ps | tile pins 549.3 to 579.7 ps at SS (30.4 ps skew); core port registers 779.8 to 806.1 ps (mean 791.8 ps); clocks check passed | route-top-tenth; route-top-clones, `make clock-report-top` |
+| core clock, top, setup at SS | 909 ps | +8.5 ps routed and extracted, sign-off | met: +14.0 ps functional, +4.06 ns shift (slack check) | route-top-tenth; route-top-repair |
+| hold, top | no violation | met in both modes at SS, TT and FF (functional +9.7, +6.4, +6.0 ps; shift +21.4, +20.8, +8.2 ps), sign-off | functional +6.0, +0.2 ps at SS and TT, -2.07 ps at FF on 7 `ofm_out_data` bits (a listed miss); shift +16.8, +11.3, +7.4 ps | route-top-tenth; route-top-repair |
+| stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | met in both modes | setup met in both modes; output hold at FF missed on 7 bits as above | route-top-tenth; route-top-repair |
+| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 563.1 to 599.4 ps at SS; core port registers 799.3 to 828.1 ps | tile pins 525.0 to 550.6 ps at SS (25.5 ps skew); clocks check passed (port skew 71.4 ps, clock slew 44.5 ps) | route-top-tenth; route-top-repair, `make clock-report-top` |
 | tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc passed on 40 of 196 windows drawn, and 40 others with `--seed 2` | 0 overflow, 0 router violations; lvs passed; drc passed on the 40 of 196 windows drawn | route-tile-pes3-140; route-tile-clones |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc passed on 414 of 2,070 windows drawn, and 414 others with `--seed 2` | routing check passed, 0 router violations; drc passed on the 377 of 1,885 windows drawn; lvs failed (128 shorts through the tiles' shared ties), a listed miss | route-top-tenth; route-top-clones |
-| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 a tile (7,368 flops), 10 at the top; shift simulation through both levels passed and failed on a broken copy | 4 a tile (7,314 flops, 1,828 or 1,829 a chain), 10 at the top; shift simulation through both levels passed and failed on a broken copy | route-top-tenth; route-tile-clones, route-top-clones, `make scan-shift-tile scan-shift-top` |
-| MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | 89.6% (the same RTL; the bench of the tile's sign-off run) | bench `+test=workload` |
-| broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | the same RTL; `make whitebox` passed in CI | `make whitebox` |
-| top aspect ratio and area | 2.3:1, at most 207,500 um2 | 689.724 x 299.88 um, 2.300:1, 206,834 um2 | 647.496 x 281.52 um, 2.300:1, 182,283 um2; the placed top passed `check_floorplan.py --stage placed` | route-top-tenth; route-top-clones |
-| channels between tiles | at most 12 um | 10.044 um | 10.008 um (routed, `check_floorplan.py`) | route-top-tenth; route-top-clones |
-| SLVT share | at most 32% | tile 11.0%, top 12.2%, whole die 11.0% | tile 8.2%, top 11.6%, whole die 8.4% | route-top-tenth; route-top-clones, `scripts/vt_share.py` |
-| cells | about 206,000 | 496,852 (tile 59,764, top 18,740), a listed miss | 391,894 (tile 46,656, top 18,646), still a miss | route-top-tenth; route-top-clones |
-| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS; top 1.735% VDD, 1.383% VSS, VDDPLL 0.475% | tile 0.673% VDD, 0.667% VSS at 41.1 mW; top 1.532% (ir check passed; per-net report not run) | route-top-tenth; route-tile-clones, route-top-clones |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc passed on 414 of 2,070 windows drawn, and 414 others with `--seed 2` | routing check passed, 0 router violations; drc passed on the 377 of 1,885 windows drawn; lvs failed (128 shorts through the tiles' shared ties), a listed miss | route-top-tenth; route-top-repair |
+| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 a tile (7,368 flops), 10 at the top; shift simulation through both levels passed and failed on a broken copy | 4 a tile (7,314 flops, 1,828 or 1,829 a chain), 10 at the top; shift simulation through both levels passed and failed on a broken copy | route-top-tenth; route-tile-clones, route-top-repair, `make scan-shift-tile scan-shift-top` |
+| MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | 89.6% (the bench of both levels' sign-off runs, run route-top-repair) | bench `+test=workload` |
+| broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | the tile's RTL is unchanged; `make whitebox` passed in CI | `make whitebox` |
+| top aspect ratio and area | 2.3:1, at most 207,500 um2 | 689.724 x 299.88 um, 2.300:1, 206,834 um2 | 647.496 x 281.52 um, 2.300:1, 182,283 um2; the placed top passed `check_floorplan.py --stage placed`, and the routed top of run route-top-repair `--stage routed` | route-top-tenth; route-top-clones, route-top-repair |
+| channels between tiles | at most 12 um | 10.044 um | 10.008 um (routed, `check_floorplan.py`) | route-top-tenth; route-top-repair |
+| SLVT share | at most 32% | tile 11.0%, top 12.2%, whole die 11.0% | tile 8.2%, top 9.8%, whole die 8.3% | route-top-tenth; route-top-repair, `scripts/vt_share.py` |
+| cells | about 206,000 | 496,852 (tile 59,764, top 18,740), a listed miss | 392,151 (tile 46,656, top 18,903), still a miss | route-top-tenth; route-top-repair |
+| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS; top 1.735% VDD, 1.383% VSS, VDDPLL 0.475% | tile 0.673% VDD, 0.667% VSS at 41.1 mW; top 1.532% VDD, 1.476% VSS, VDDPLL 0.475% | route-top-tenth; route-tile-clones, route-top-repair, `make ir-report-tile ir-report-top` |
 | idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.22% | tile 6.44% (0.739 of 11.475 mW); die not run | route-top-tenth; route-tile-clones, `make idle-power-tile` |
-| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | tile 99.66% and 99.62%, top 99.41% and 98.78% (the same RTL and bench) | route-top-tenth; route-tile-clones, route-top-clones |
-| mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26), a listed miss | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26) and 15 of 20, the same listed miss | route-top-tenth; route-tile-clones, route-top-clones |
-| flat timing across both levels | setup and hold met | met: setup +18 ps at SS, hold +3 ps at FF | not measured: the check stops on 66,288 shift-mode endpoints that OpenSTA leaves untimed behind the tiles' clock gates | route-top-tenth; route-top-clones, `make flat-timing` |
+| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | tile 99.66% and 99.62%, top 99.41% and 98.78% (with the repaired RTL and the new bench) | route-top-tenth; route-tile-clones, route-top-repair |
+| mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26), a listed miss | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26) and 15 of 20, the same listed miss | route-top-tenth; route-tile-clones, route-top-repair |
+| flat timing across both levels | setup and hold met | met: setup +18 ps at SS, hold +3 ps at FF | every endpoint timed; setup +11 ps at SS, hold +6 ps at SS and -2.07 ps at FF on the same 7 output bits (a listed miss), inside the tiles +5 ps; shift met | route-top-tenth; route-top-repair, `make flat-timing` |
 
 The idle share rose from 4.65% to 6.44% because the clock gates took load power out: the tile's standard cells
 draw 11.5 mW under the workload against 22.3 mW in release 1.0, and 0.74 mW idle against 1.04 mW.
@@ -131,8 +130,8 @@ windows on the tenth top (run route-top-tenth), so at most 80 of 196 and 828 of 
 
 ## Release 1.1, in progress
 
-Release 1.1 takes area out of both levels without changing what the block does. The RTL and the testbench are
-those of release 1.0; only the flow has changed:
+Release 1.1 takes area out of both levels without changing what the block does. Its flow changes are listed
+below; the top's control RTL and the bench changed for the repair that follows the list.
 
 - The tile is synthesized flat by its own script (`flow/npu_tile/synth.tcl`), and Yosys `clockgate` puts a clock
   gate in front of each group of at least 8 flops that share an enable, in place of the hold multiplexers that the
@@ -155,9 +154,17 @@ Between release 1.0 and this build, the routed tile went through two builds that
 at FF) and three cloned-gate builds (run route-tile-clones), the third of which is signed off. The top was placed
 on the 130.68 um tile's clock tree views and routed against its routed views (run route-top-clones).
 
-Open in release 1.1: the top's sign-off (slew and LVS, both in `signoff/pending`; the LVS fix is one tie a port
-bit in the tile, which means building both levels again), flat timing on gated tiles, the top's idle power and
-per-net IR reports, `make handoff` and `make check-views` on the new build, and `make signoff RELEASE=1` in a fresh
-clone. No change to the microarchitecture was made (the scratchpad ports and router buffers that the area census
-located stay as in release 1.0), so no design review or RTL freeze row was needed; the cell target was met by the
-flow alone.
+The top's control RTL was repaired for four faults that simulation of the whole block at its ports showed
+(`runs/rtl-freeze.rst` lists the change with the failing runs): `s_axi_aclk` had an edge before the PLL's lock,
+STATUS read BUSY = 0 and DONE = 0 at the edge that sets DONE, after the shortest core reset the stream ports, DONE
+and BUSY followed logic that was still to be cleared, and the write channel opened at the first register edge after
+a PLL restart in reset. Bench runs `aclk_lock`, `done_edge`, `reset_short` and `relock_write` and the four-state
+simulation fail on the RTL before the repair (commit f40719a) and pass after it. The tile's RTL is unchanged; the
+top was laid out again from the repaired RTL (run route-top-repair). The area recovery waits for this repair.
+
+Open in release 1.1: the top's sign-off (output hold at FF on seven `ofm_out_data` bits, slew at six tile inputs
+and LVS, all in `signoff/pending`; the LVS fix is one tie a port bit in the tile, which means building both levels
+again), the top's mutants, the top's idle power on the new build, `make handoff` and `make check-views` on it,
+and `make signoff RELEASE=1` in a fresh clone. No change to the microarchitecture was made (the scratchpad ports
+and router buffers that the area census located stay as in release 1.0), so no design review was needed for the
+recovery; the cell target was met by the flow alone.
