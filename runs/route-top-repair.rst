@@ -105,6 +105,6 @@ Project checks
   SS and -2.07 ps at FF on the same seven ports (every other class met, inside the tiles +5 ps); shift setup
   +4.06 ns, hold +6 ps at SS and +5 ps at FF. No unconstrained endpoint is left: 24 clock gate enables held by
   the column 3 tiles' ties are timed as don't-care.
-- ``idle-power-top`` was started after this record; its result is in the run table when it lands.
+- ``idle-power-top``: standard cells draw 7.295 mW idle, 7.40% of 98.537 mW under load for the whole die.
 
 Not run: ``make handoff``, ``make check-views`` and a second DRC draw (``--seed 2``).

@@ -52,7 +52,7 @@ route-top-repair (commit 37d3809, the repaired control RTL; sign-off at 085c497)
 | SLVT share | at most 32% | tile 11.0%, top 12.2%, whole die 11.0% | tile 8.2%, top 9.8%, whole die 8.3% | route-top-tenth; route-top-repair, `scripts/vt_share.py` |
 | cells | about 206,000 | 496,852 (tile 59,764, top 18,740), a listed miss | 392,151 (tile 46,656, top 18,903), still a miss | route-top-tenth; route-top-repair |
 | static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS; top 1.735% VDD, 1.383% VSS, VDDPLL 0.475% | tile 0.673% VDD, 0.667% VSS at 41.1 mW; top 1.532% VDD, 1.476% VSS, VDDPLL 0.475% | route-top-tenth; route-tile-clones, route-top-repair, `make ir-report-tile ir-report-top` |
-| idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.22% | tile 6.44% (0.739 of 11.475 mW); die not run | route-top-tenth; route-tile-clones, `make idle-power-tile` |
+| idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.22% | tile 6.44% (0.739 of 11.475 mW); die 7.40% (7.295 of 98.537 mW) | route-top-tenth; route-tile-clones, route-top-repair, `make idle-power-tile idle-power-top` |
 | line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | tile 99.66% and 99.62%, top 99.41% and 98.78% (with the repaired RTL and the new bench) | route-top-tenth; route-tile-clones, route-top-repair |
 | mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26), a listed miss | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26) and 15 of 20, the same listed miss | route-top-tenth; route-tile-clones, route-top-repair |
 | flat timing across both levels | setup and hold met | met: setup +18 ps at SS, hold +3 ps at FF | every endpoint timed; setup +11 ps at SS, hold +6 ps at SS and -2.07 ps at FF on the same 7 output bits (a listed miss), inside the tiles +5 ps; shift met | route-top-tenth; route-top-repair, `make flat-timing` |
@@ -164,7 +164,7 @@ top was laid out again from the repaired RTL (run route-top-repair). The area re
 
 Open in release 1.1: the top's sign-off (output hold at FF on seven `ofm_out_data` bits, slew at six tile inputs
 and LVS, all in `signoff/pending`; the LVS fix is one tie a port bit in the tile, which means building both levels
-again), the top's mutants, the top's idle power on the new build, `make handoff` and `make check-views` on it,
+again), the top's mutants, `make handoff` and `make check-views` on it,
 and `make signoff RELEASE=1` in a fresh clone. No change to the microarchitecture was made (the scratchpad ports
 and router buffers that the area census located stay as in release 1.0), so no design review was needed for the
 recovery; the cell target was met by the flow alone.
