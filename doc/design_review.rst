@@ -249,8 +249,8 @@ the RTL.
        edge, so ``s_axi_aclk`` pulses 455 ps after ``pll_cfg_en`` rises, about 640 ns before the lock. An SoC that
        waits for ``s_axi_aclk`` then releases its resets early.
      - medium
-     - The gate's enable is the AND of the divider phase and the synchronized lock, which is cleared at once
-       while ``pll_cfg_en`` is low, so ``s_axi_aclk`` has no edge before the lock.
+     - ``pll_cfg_en`` low clears the divider phase at once, so the gate's latch holds 0 at the PLL's first edge
+       and ``s_axi_aclk`` has no edge before the lock.
      - ``+test=aclk_lock``: power-up and PLL restarts with ``rst_n`` low, no ``s_axi_aclk`` edge before the lock.
        Four-state reset simulation (R4)
    * - T2

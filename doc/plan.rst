@@ -493,10 +493,9 @@ views carry no duty cycle, and its model and ``clk_core`` in the constraints are
 454.5 ps at ``pll_cfg_mult`` = 11, less the distortion of the tree and the pad driver. That distortion is read from
 the routed top.
 
-``axi_phase`` is held low while the synchronized PLL lock (``lock_core``) is low, but it has no reset and keeps its
-value while the PLL is stopped, and the ICG's latch would pass a 1 at the PLL's first edge. The gate's enable is
-therefore the AND of ``axi_phase`` and ``lock_core``, which is cleared at once while ``pll_cfg_en`` is low, so ``s_axi_aclk``
-has no edge before the lock and stops while ``pll_cfg_en`` is low. Neither reset stops it, since the SoC's AXI
+``axi_phase`` is cleared at once while ``pll_cfg_en`` is low and held low while the synchronized PLL lock
+(``lock_core``) is low, so the gate's latch holds 0 at the PLL's first edge. ``s_axi_aclk`` therefore has no edge
+before the lock and stops while ``pll_cfg_en`` is low. Neither reset stops it, since the SoC's AXI
 master runs on ``s_axi_aclk``. A register clock edge needs ``lock_core`` high at the core edge before it, and the
 PLL drops LOCK only when ``pll_cfg_en`` falls, which also stops CLKOUT. Every completed read therefore returns
 STATUS.PLL_LOCK = 1. The bit is kept for software that polls the block after configuring the PLL, since a read
@@ -574,8 +573,8 @@ Resets
 ``rst_n`` resets the core and array domains, and ``s_axi_aresetn`` the register interface. Each pin has its own
 two-flop synchronizer (``npu_sync``) in ``npu_reset_ctrl``, and each domain's ready and valid outputs are ANDed
 with its synchronizer output (the core domain's also with its array reset registers, below). Flops use synchronous
-reset, since ASAP7 has no scan flop with an asynchronous reset, and only the synchronizers have asynchronous
-clears.
+reset, since ASAP7 has no scan flop with an asynchronous reset. Only the synchronizers, ``axi_phase`` (cleared
+while ``pll_cfg_en`` is low) and ``core_open`` (cleared while ``lock_core`` is low) have asynchronous clears.
 
 * While the PLL lock, synchronized on ``clk_core``, is low, a low reset pin clears its synchronizer at once, so the
   ports close without a clock. The lock synchronizer is cleared while ``pll_cfg_en`` is low, and the core domain is
