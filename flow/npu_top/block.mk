@@ -109,7 +109,10 @@ TOP_ROUTE_ECO_HOLD_MARGIN := 8
 # finishing read the routed tile's views and GDS. Each part has its own stamp of input checksums.
 TOP_UNITS := $(foreach unit,npu_pkg npu_top npu_clock_root npu_clock_mux npu_clock_gate npu_sync npu_reset_ctrl \
   npu_axi_regs npu_sequencer npu_ingress npu_egress npu_credit_counter npu_flit_fifo,rtl/$(unit).sv)
-TOP_SCRIPTS = $(sort $(wildcard flow/npu_top/*.tcl flow/lib/*.tcl)) flow/npu_top/config.mk \
+# The port hold step (port_hold.tcl) runs last on the routed top and has a stamp of its own, so that a change
+# to it does not run the top again from synthesis.
+TOP_PORT_HOLD_SCRIPT := flow/npu_top/port_hold.tcl
+TOP_SCRIPTS = $(filter-out $(TOP_PORT_HOLD_SCRIPT),$(sort $(wildcard flow/npu_top/*.tcl flow/lib/*.tcl))) flow/npu_top/config.mk \
   constraints/npu_top.func.sdc constraints/npu_top.shift.sdc views/npu_pll.lef views/npu_pll_ss.lib views/npu_pll_ff.lib
 TOP_PLACE_INPUTS = $(TOP_EARLY_VIEWS)/npu_tile.lef $(foreach corner,slow typ fast,$(TOP_EARLY_VIEWS)/npu_tile_$(corner).lib) \
   $(TOP_UNITS) $(TOP_SCRIPTS)
@@ -135,6 +138,11 @@ $(TOP_WORK)/stamps/final.sha: $(TILE_BUILD)/views/routed/npu_tile.lef $(TILE_BUI
 	@sha256sum $(TOP_FINAL_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "npu_top: sign-off build inputs changed"; fi
 
+$(TOP_WORK)/stamps/port_hold.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TOP_PORT_HOLD_SCRIPT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "npu_top: port hold step changed"; fi
+
 # Synthesis, floorplan and placement, which can run while the tile routes.
 $(TOP_FINAL_RESULTS)/3_place.odb: $(TOP_WORK)/stamps/place.sha
 	$(TOP_EARLY_ORFS) clean_all
@@ -145,7 +153,7 @@ $(TOP_FINAL_RESULTS)/3_place.odb: $(TOP_WORK)/stamps/place.sha
 # The two abstracts must agree, since the placement of one is routed against the other. Each stage runs
 # by its do- target, since the flow's own targets rebuild from synthesis whenever the tile's views are
 # newer than the top's synthesis, as they are once the tile is routed.
-$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/stamps/final.sha
+$(TOP_FINAL_RESULTS)/5_route_eco_final.odb: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/stamps/final.sha
 	cmp $(TOP_EARLY_VIEWS)/npu_tile.lef $(TOP_FINAL_VIEWS)/npu_tile.lef
 	$(TOP_FINAL_ORFS) clean_cts clean_route clean_finish
 	$(TOP_FINAL_ORFS) do-cts
@@ -174,7 +182,25 @@ $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/3_place.odb $(TOP_WORK)/s
 	  previous=5_route_eco_$$eco; \
 	done
 	cp $(TOP_FINAL_RESULTS)/5_2_route.odb $(TOP_FINAL_RESULTS)/5_2_route_flow.odb
-	cp $(TOP_FINAL_RESULTS)/5_route_eco_final.odb $(TOP_FINAL_RESULTS)/5_2_route.odb
+
+# The last step of the routing: hold at the output ports at FF, with that corner alone loaded, repaired and
+# routed again along the kept routes (port_hold.tcl); then the ports at each corner in a session of its own.
+# Nothing after it changes a wire: filling places cells, and the last ECO renames nets.
+TOP_PORT_HOLD_MARGIN := 10
+TOP_PORT_HOLD_ORFS = $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath $(TOP_PORT_HOLD_SCRIPT)) \
+  ECO_SDC=$(abspath constraints)/npu_top.func.sdc PORT_HOLD_MARGIN=$(TOP_PORT_HOLD_MARGIN)
+TOP_TYP_LIB_FILES = $$(TC_NLDM_LIB_FILES) $(TOP_FINAL_VIEWS)/npu_tile_typ.lib $(abspath views/npu_pll_tt.lib)
+
+$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/5_route_eco_final.odb $(TOP_WORK)/stamps/port_hold.sha
+	$(TOP_PORT_HOLD_ORFS) RUN_LOG_NAME_STEM=5_port_hold CORNERS=fast PORT_HOLD_ACTION=repair \
+	  PORT_HOLD_IN=5_route_eco_final PORT_HOLD_OUT=5_route_port_hold
+	grep -q "^port_hold repair fast: done" $(TOP_WORK)/logs/asap7/npu_top/final/5_port_hold.log
+	set -e; for corner in fast typ slow; do \
+	  $(TOP_PORT_HOLD_ORFS) RUN_LOG_NAME_STEM=5_port_check_$$corner CORNERS=$$corner TYP_LIB_FILES='$(TOP_TYP_LIB_FILES)' \
+	    PORT_HOLD_ACTION=check PORT_HOLD_IN=5_route_port_hold PORT_HOLD_OUT=5_route_port_check; \
+	  grep -q "^port_hold check $$corner: done" $(TOP_WORK)/logs/asap7/npu_top/final/5_port_check_$$corner.log; \
+	done
+	cp $(TOP_FINAL_RESULTS)/5_route_port_hold.odb $(TOP_FINAL_RESULTS)/5_2_route.odb
 	$(TOP_FINAL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FINAL_ORFS) do-finish do-gds
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/npu_top/final_eco.tcl) RUN_LOG_NAME_STEM=6_eco
