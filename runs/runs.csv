@@ -37,3 +37,4 @@ route-tile-clones,npu_tile,signoff,0.1,0,5.1,0,0,6576,46656,9f85918
 route-top-clones,npu_top,signoff,18.7,,2.5,0,,,18646,4314e1c
 route-top-repair-first,npu_top,cts,-133.5,-133.5,,,,,,12526fc
 route-top-repair,npu_top,signoff,14.0,,-2.1,0,0,2375,18903,37d3809
+route-top-port-hold,npu_top,signoff,13.1,,6.2,0,0,2380,18964,3857840

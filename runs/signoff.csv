@@ -23,16 +23,16 @@ npu_top,bench_idle_start_ns,10532.7
 npu_top,bench_load_end_ns,10474.6
 npu_top,bench_load_start_ns,940.9
 npu_top,bench_mac_util_pct,89.6
-npu_top,cell_area_um2,2375.45
+npu_top,cell_area_um2,2379.89
 npu_top,core_area_um2,174279
 npu_top,die_area_um2,182283
 npu_top,excepted_endpoints,104
 npu_top,exceptions,18
-npu_top,hold_slack_ns,-0.002073
+npu_top,hold_slack_ns,0.006156
 npu_top,max_delays_ns,15.909
 npu_top,period_ns,10
-npu_top,power_mw,338.202
-npu_top,setup_slack_ns,0.01402
+npu_top,power_mw,338.203
+npu_top,setup_slack_ns,0.013087
 npu_top,synth_cells,12200
 npu_top,timed_endpoints,13944
-npu_top,wire_length_um,156282
+npu_top,wire_length_um,156400

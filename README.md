@@ -6,27 +6,27 @@ routers and a buffer slice) sit in two rows of four beside the top partition (`n
 clock root, the AXI4-Lite registers, the layer sequencer and the stream ports. Weights are stored without their
 zeros, so a PE spends its cycles only on nonzero weights.
 
-![Routed top (run route-top-repair): the PLL in its keep-out at the south-west corner, the top's logic and wires in the west column, the eight tiles as blocks, and the clock and link wires in the channels](runs/img/route-top-repair.png)
+![Routed top (run route-top-port-hold): the PLL in its keep-out at the south-west corner, the top's logic and wires in the west column, the eight tiles as blocks, and the clock and link wires in the channels](runs/img/route-top-port-hold.png)
 
 **Status: release 1.0 (commit 7daccf3) stands. Since then the top's control RTL has been repaired (commits 12526fc
-and 37d3809, below) and the top laid out again from it on the release 1.1 tile (run route-top-repair); release 1.1,
-the area recovery, waits for that repair and is not released.** The tile, whose RTL is unchanged, was rebuilt
-from the committed files and repeated run route-tile-clones figure for figure: with the new bench, `signoff run
+and 37d3809, below) and the top laid out again from it on the release 1.1 tile (runs route-top-repair and
+route-top-port-hold); release 1.1, the area recovery, is not released.** The tile, whose RTL is unchanged, was
+rebuilt from the committed files and repeated run route-tile-clones figure for figure: `signoff run
 signoff/npu_tile.toml --record` gave `SIGNOFF PASS npu_tile: 28 passed` (46,656 placed cells, 41.1 mW at SS). The
-top's sign-off run gave `SIGNOFF FAIL npu_top: 24 passed; failed: crossings, slack; open: mutants, lvs, electrical`
-at 338.2 mW for the whole block. The crossing failure was the new clear of the register clock divider by
-`pll_cfg_en`, which the configuration now lists as its own crossing with its reason, and `--only crossings` then
-passed. The top meets setup in both modes at every corner (+14.0 ps at SS) and hold everywhere except seven
-`ofm_out_data` bits at FF (-2.07 ps), and fails on slew at six tile inputs (0.067 ns against 0.05 ns) and on LVS,
-where 128 groups of tile output pins read shorted through the tile's shared ties. All three stand in
-`signoff/pending`. `make flat-timing` now times every endpoint of both levels and fails only on the same seven
-output bits. The top's mutants stay at 25 of 30 against 26.
+top's sign-off run gave `SIGNOFF OPEN npu_top: 26 passed; open: mutants, lvs, electrical` at 338.2 mW for the whole
+block. The top meets setup and hold in both modes at every corner: setup +13.1 ps at SS, functional hold at SS,
+TT and FF +29.1, +16.1 and +6.2 ps, and output hold +10.07 ps at FF, which the last step of the top's routing
+(`flow/npu_top/port_hold.tcl`) repairs and checks with one corner loaded, as sign-off times it. It stays open on
+slew at six tile inputs (0.067 ns against 0.05 ns) and on LVS, where 128 groups of tile output pins read shorted
+through the tile's shared ties, both in `signoff/pending`, and on the mutants, 25 of 30 against 26. `make
+flat-timing` times every endpoint of both levels and passes.
 
 ## Targets and measured results
 
 Release 1.0 figures come from run route-top-tenth (tile as in route-tile-pes3-140) at commits 0c85a25, 2cafae3 and
 cb41e9c; release 1.1 figures from runs route-tile-clones (commit 9f85918, rebuilt unchanged at f40719a) and
-route-top-repair (commit 37d3809, the repaired control RTL; sign-off at 085c497). "Not built" marks a release 1.1 figure whose run has not been made.
+route-top-repair (commit 37d3809, the repaired control RTL) with the port hold step of route-top-port-hold (commit
+3857840), whose sign-off figures replace route-top-repair's for the top. "Not built" marks a release 1.1 figure whose run has not been made.
 
 | target | specification | release 1.0 | release 1.1 | run (record in `runs/`) |
 |---|---|---|---|---|
@@ -38,24 +38,24 @@ route-top-repair (commit 37d3809, the repaired control RTL; sign-off at 085c497)
 | tile leakage at SS | below release 1.0 | 1.729 mW | 1.467 mW | route-tile-pes3-140; route-tile-clones |
 | tile utilization | 53% on the routed tile | 52.9% (cells 7,804 um2, SRAMs 2,230 um2, core 18,961 um2) | 53.7% (cells 6,638 um2, SRAMs 2,230 um2, core 16,517 um2) | route-tile-pes3-140; route-tile-clones, `make check-floorplan-tile-final` |
 | tile clock | clock-pin slew at most 60 ps at TT; port registers within 45.45 ps of the mean | met; register insertion 188.0 ps at SS | 51.9 ps slew, port skew 19.2 ps; register insertion 223.5 ps at SS | route-tile-pes3-140; route-tile-clones, `make tile-insertion` |
-| core clock, top, setup at SS | 909 ps | +8.5 ps routed and extracted, sign-off | met: +14.0 ps functional, +4.06 ns shift (slack check) | route-top-tenth; route-top-repair |
-| hold, top | no violation | met in both modes at SS, TT and FF (functional +9.7, +6.4, +6.0 ps; shift +21.4, +20.8, +8.2 ps), sign-off | functional +6.0, +0.2 ps at SS and TT, -2.07 ps at FF on 7 `ofm_out_data` bits (a listed miss); shift +16.8, +11.3, +7.4 ps | route-top-tenth; route-top-repair |
-| stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | met in both modes | setup met in both modes; output hold at FF missed on 7 bits as above | route-top-tenth; route-top-repair |
-| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 563.1 to 599.4 ps at SS; core port registers 799.3 to 828.1 ps | tile pins 525.0 to 550.6 ps at SS (25.5 ps skew); clocks check passed (port skew 71.4 ps, clock slew 44.5 ps) | route-top-tenth; route-top-repair, `make clock-report-top` |
+| core clock, top, setup at SS | 909 ps | +8.5 ps routed and extracted, sign-off | met: +13.1 ps functional, +4.06 ns shift (slack check) | route-top-tenth; route-top-port-hold |
+| hold, top | no violation | met in both modes at SS, TT and FF (functional +9.7, +6.4, +6.0 ps; shift +21.4, +20.8, +8.2 ps), sign-off | met in both modes at SS, TT and FF (functional +29.1, +16.1, +6.2 ps; shift +16.5, +10.5, +6.2 ps), sign-off | route-top-tenth; route-top-port-hold |
+| stream ports against `stream_clk` | 455 ps in, 410 ps out, against the pin | met in both modes | met in both modes; output hold +10.07 ps at FF, +16.1 ps at TT, +29.1 ps at SS (functional), repaired and checked after the last route | route-top-tenth; route-top-port-hold |
+| top clock tree | tile pins balanced, top registers at tile pin plus tile insertion | tile pins 563.1 to 599.4 ps at SS; core port registers 799.3 to 828.1 ps | tile pins 524.6 to 550.0 ps at SS (25.4 ps skew); clocks check passed (port skew 68.9 ps, clock slew 45.3 ps) | route-top-tenth; route-top-port-hold, `make clock-report-top` |
 | tile routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc passed on 40 of 196 windows drawn, and 40 others with `--seed 2` | 0 overflow, 0 router violations; lvs passed; drc passed on the 40 of 196 windows drawn | route-tile-pes3-140; route-tile-clones |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc passed on 414 of 2,070 windows drawn, and 414 others with `--seed 2` | routing check passed, 0 router violations; drc passed on the 377 of 1,885 windows drawn; lvs failed (128 shorts through the tiles' shared ties), a listed miss | route-top-tenth; route-top-repair |
-| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 a tile (7,368 flops), 10 at the top; shift simulation through both levels passed and failed on a broken copy | 4 a tile (7,314 flops, 1,828 or 1,829 a chain), 10 at the top; shift simulation through both levels passed and failed on a broken copy | route-top-tenth; route-tile-clones, route-top-repair, `make scan-shift-tile scan-shift-top` |
-| MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | 89.6% (the bench of both levels' sign-off runs, run route-top-repair) | bench `+test=workload` |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations; lvs passed; drc passed on 414 of 2,070 windows drawn, and 414 others with `--seed 2` | routing check passed, 0 router violations; drc passed on the 377 of 1,885 windows drawn; lvs open (128 shorts through the tiles' shared ties), a listed miss | route-top-tenth; route-top-port-hold |
+| scan chains | 4 a tile, 10 at the top, none ending on a synchronizer | 4 a tile (7,368 flops), 10 at the top; shift simulation through both levels passed and failed on a broken copy | 4 a tile (7,314 flops, 1,828 or 1,829 a chain), 10 at the top; shift simulation through both levels passed and failed on a broken copy | route-top-tenth; route-tile-clones, route-top-port-hold, `make scan-shift-tile scan-shift-top` |
+| MAC slots busy on a dense 3x3 layer | at least 75% | 89.6% | 89.6% (the bench of both levels' sign-off runs, runs route-tile-clones and route-top-port-hold) | bench `+test=workload` |
 | broadcast to the farthest scratchpad | at most 8 cycles | 7 (activations), 8 (first weight word) | the tile's RTL is unchanged; `make whitebox` passed in CI | `make whitebox` |
-| top aspect ratio and area | 2.3:1, at most 207,500 um2 | 689.724 x 299.88 um, 2.300:1, 206,834 um2 | 647.496 x 281.52 um, 2.300:1, 182,283 um2; the placed top passed `check_floorplan.py --stage placed`, and the routed top of run route-top-repair `--stage routed` | route-top-tenth; route-top-clones, route-top-repair |
-| channels between tiles | at most 12 um | 10.044 um | 10.008 um (routed, `check_floorplan.py`) | route-top-tenth; route-top-repair |
-| SLVT share | at most 32% | tile 11.0%, top 12.2%, whole die 11.0% | tile 8.2%, top 9.8%, whole die 8.3% | route-top-tenth; route-top-repair, `scripts/vt_share.py` |
-| cells | about 206,000 | 496,852 (tile 59,764, top 18,740), a listed miss | 392,151 (tile 46,656, top 18,903), still a miss | route-top-tenth; route-top-repair |
-| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS; top 1.735% VDD, 1.383% VSS, VDDPLL 0.475% | tile 0.673% VDD, 0.667% VSS at 41.1 mW; top 1.532% VDD, 1.476% VSS, VDDPLL 0.475% | route-top-tenth; route-tile-clones, route-top-repair, `make ir-report-tile ir-report-top` |
-| idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.22% | tile 6.44% (0.739 of 11.475 mW); die 7.40% (7.295 of 98.537 mW) | route-top-tenth; route-tile-clones, route-top-repair, `make idle-power-tile idle-power-top` |
-| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | tile 99.66% and 99.62%, top 99.41% and 98.78% (with the repaired RTL and the new bench) | route-top-tenth; route-tile-clones, route-top-repair |
-| mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26), a listed miss | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26) and 15 of 20, the same listed miss | route-top-tenth; route-tile-clones, route-top-repair |
-| flat timing across both levels | setup and hold met | met: setup +18 ps at SS, hold +3 ps at FF | every endpoint timed; setup +11 ps at SS, hold +6 ps at SS and -2.07 ps at FF on the same 7 output bits (a listed miss), inside the tiles +5 ps; shift met | route-top-tenth; route-top-repair, `make flat-timing` |
+| top aspect ratio and area | 2.3:1, at most 207,500 um2 | 689.724 x 299.88 um, 2.300:1, 206,834 um2 | 647.496 x 281.52 um, 2.300:1, 182,283 um2; the placed top passed `check_floorplan.py --stage placed`, and the routed top of run route-top-port-hold `--stage routed` | route-top-tenth; route-top-clones, route-top-port-hold |
+| channels between tiles | at most 12 um | 10.044 um | 10.008 um (routed, `check_floorplan.py`) | route-top-tenth; route-top-port-hold |
+| SLVT share | at most 32% | tile 11.0%, top 12.2%, whole die 11.0% | tile 8.2%, top 9.8%, whole die 8.3% | route-top-tenth; route-top-port-hold, `scripts/vt_share.py` |
+| cells | about 206,000 | 496,852 (tile 59,764, top 18,740), a listed miss | 392,212 (tile 46,656, top 18,964), still a miss | route-top-tenth; route-top-port-hold |
+| static IR drop | 3% per rail (tile 1.0%, top 2.0%), VDDPLL 2% | tile 0.672% VDD, 0.662% VSS; top 1.735% VDD, 1.383% VSS, VDDPLL 0.475% | tile 0.673% VDD, 0.667% VSS at 41.1 mW; top 1.532% VDD, 1.476% VSS, VDDPLL 0.475% | route-top-tenth; route-tile-clones, route-top-port-hold, `make ir-report-tile ir-report-top` |
+| idle standard-cell power | at most 15% of full load | tile 4.65% (1.036 of 22.26 mW); die 5.22% | tile 6.44% (0.739 of 11.475 mW); die 7.40% (7.295 of 98.538 mW) | route-top-tenth; route-tile-clones, route-top-port-hold, `make idle-power-tile idle-power-top` |
+| line and branch coverage | at least 90% | tile 99.66% and 99.62%, top 99.41% and 98.78% | tile 99.66% and 99.62%, top 99.41% and 98.78% (with the repaired RTL and the new bench) | route-top-tenth; route-tile-clones, route-top-port-hold |
+| mutants | 85% of all, 70% of control | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26), a listed miss | tile 29 of 30 and 19 of 20; top 25 of 30 (bar 26) and 15 of 20, the same listed miss | route-top-tenth; route-tile-clones, route-top-port-hold |
+| flat timing across both levels | setup and hold met | met: setup +18 ps at SS, hold +3 ps at FF | met, every endpoint timed: setup +11 ps at SS, hold +6 ps at SS and +5 ps at FF (inside the tiles); shift met | route-top-tenth; route-top-port-hold, `make flat-timing` |
 
 The idle share rose from 4.65% to 6.44% because the clock gates took load power out: the tile's standard cells
 draw 11.5 mW under the workload against 22.3 mW in release 1.0, and 0.74 mW idle against 1.04 mW.
@@ -148,6 +148,12 @@ below; the top's control RTL and the bench changed for the repair that follows t
 - The outline follows the new area: the tile is 130.68 um square (128.52 um core), and the top's die follows the
   tile (`scripts/top_outline.py`): 647.496 x 281.52 um, 2.300:1, channels 10.008 um, west column 89.712 um, with
   63 VDD and 64 VSS bumps written by `flow/npu_top/bumps.tcl`.
+- The top's routing ends with a port hold step (`flow/npu_top/port_hold.tcl`): with FF alone loaded and the
+  functional SDC as written, each output port under 10 ps of hold gets delay cells ahead of its port buffer and
+  the top is routed again; then hold at every port and setup at every output port are checked at FF, TT and SS,
+  one corner a session, and a port under zero stops the build. The routed ECO's earlier steps time the
+  forwarded-clock ports from the port clock's buffer with both corners loaded, a model that read the stream
+  outputs far above their margin while sign-off missed seven of them at FF (runs/route-top-port-hold.rst).
 
 Between release 1.0 and this build, the routed tile went through two builds that missed (run route-tile-gated:
 48,390 cells, clock slew 230.9 ps at TT from gates driving up to 80 um of unbuffered clock wire, `scan_en` slew
@@ -160,11 +166,12 @@ STATUS read BUSY = 0 and DONE = 0 at the edge that sets DONE, after the shortest
 and BUSY followed logic that was still to be cleared, and the write channel opened at the first register edge after
 a PLL restart in reset. Bench runs `aclk_lock`, `done_edge`, `reset_short` and `relock_write` and the four-state
 simulation fail on the RTL before the repair (commit f40719a) and pass after it. The tile's RTL is unchanged; the
-top was laid out again from the repaired RTL (run route-top-repair). The area recovery waits for this repair.
+top was laid out again from the repaired RTL (run route-top-repair) and its output ports repaired by the port hold
+step (run route-top-port-hold).
 
-Open in release 1.1: the top's sign-off (output hold at FF on seven `ofm_out_data` bits, slew at six tile inputs
-and LVS, all in `signoff/pending`; the LVS fix is one tie a port bit in the tile, which means building both levels
-again), the top's mutants, `make handoff` and `make check-views` on it,
+Open in release 1.1: the top's sign-off (slew at six tile inputs and LVS, both in `signoff/pending`; the LVS fix is
+one tie a port bit in the tile, which means building both levels again), the top's mutants, `make handoff` and
+`make check-views` on it,
 and `make signoff RELEASE=1` in a fresh clone. No change to the microarchitecture was made (the scratchpad ports
 and router buffers that the area census located stay as in release 1.0), so no design review was needed for the
 recovery; the cell target was met by the flow alone.
