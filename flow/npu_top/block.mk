@@ -80,12 +80,15 @@ top-early: $(BUILD)/npu_top/synth.v
 # the nets that it changed globally, and routes the top again in detail along the kept global routes; a
 # further step repairs hold at the forwarded clocks' ports with SS in view, and a last one hold at the
 # stream inputs in the shift mode within each port's functional setup slack at SS, and a final one slew at
-# every corner, setup by sizing and hold with the ports' model of the ports step (route_eco.tcl). Each
+# every corner, setup by sizing and hold with the ports' model of the ports step (route_eco.tcl). The routing
+# ends with hold at the output ports repaired at FF and every port checked at each corner, one corner a
+# session, as sign-off times them (port_hold.tcl). Each
 # part runs at a fixed thread count, so that it repeats exactly. A last ECO renames any net that shares a
 # port's name and connects held cells' supplies (final_eco.tcl), with no change of geometry. Placement runs again
 # from synthesis when the content of its inputs changes (the tile's clock tree views, the top's RTL and
 # constraints, its flow scripts and settings), and everything from the clock tree on when that of its own
-# does (the routed tile's views and GDS, the scripts, settings and constraints).
+# does (the routed tile's views and GDS, the scripts, settings and constraints); the port hold step and what
+# follows it run again alone when only port_hold.tcl changes.
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/npu_top/final
 TOP_FINAL_VIEWS := $(abspath $(BUILD))/npu_tile/views/routed
 TOP_EARLY_VIEWS := $(abspath $(BUILD))/npu_tile/views/cts
