@@ -194,7 +194,7 @@ the RTL.
        register clock always sees the reset. The array gate stays open while either array reset register is low,
        since with a pulse of two periods the synchronizer rose before the gate's hold window was loaded and the
        gate closed again for edges n + 5 and n + 6 (the core logic then left reset at m + 6).
-     - ``+test=reset_core`` (two resets in traffic), four-state reset simulation. Bench run ``reset_idle``: four
+     - ``+test=reset_core`` (three resets in traffic), four-state reset simulation. Bench run ``reset_idle``: four
        idle resets of exactly two core periods with the gate closed, two with the register clock on the even edges
        from n and two on the odd ones. It checks AWREADY and WREADY after every edge (low from the first register
        clock edge from n + 2 until the first from m + 2), STATUS reads taken at n + 1, n + 2, n + 3 and n + 4

@@ -642,9 +642,23 @@ module npu_tb;
     if (ifm_in_ready || wgt_in_ready || ofm_out_valid) fail("stream port active between frames");
   endtask
 
-  // Core reset in mid-traffic, once while weights stream in and once while results stream out. Every port with
-  // traffic offers a transfer through the reset entry, and every port offers one in the first cycle after it.
-  task automatic core_reset_in_traffic(input bit during_output);
+  // Core reset in mid-traffic: while weights stream in, while results stream out, and while the result port has
+  // been stalled until the egress holds all the output words it has room for. In the first two, every port with
+  // traffic offers a transfer through the reset entry; in the third, ready stays low until the egress is in reset.
+  // Every port offers a transfer in the first cycle after the reset. The layer that runs after the third reset needs
+  // the egress's output space free again, so an egress that kept its reserved space through the reset stops it.
+  localparam int RESET_IN_INPUT = 0;
+  localparam int RESET_IN_OUTPUT = 1;
+  localparam int RESET_IN_FULL_OUTPUT = 2;
+  // Edges that the sink holds a result word before the third reset, so that the results that the drain in progress
+  // sends fill the egress's output space. No port shows that it is full: an egress whose reset leaves its count of
+  // reserved space as it was stops the layer after this reset, and the watchdog ends the run.
+  localparam int OUTPUT_FULL_EDGES = 200;
+  // Edges from the reset's first edge n until ready rises in the third reset: the core logic enters reset at edge
+  // n + 4, or n + 5 when the array clock was stopped (Interface, Resets).
+  localparam int STALL_IN_RESET_EDGES = 8;
+
+  task automatic core_reset_in_traffic(input int phase);
     logic [31:0] status;
     logic [31:0] tile_mask;
     realtime leave_ns;
@@ -652,7 +666,7 @@ module npu_tb;
     axi_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
     ifm_gap_pct = 0;
     wgt_gap_pct = 0;
-    if (during_output) begin
+    if (phase == RESET_IN_OUTPUT) begin
       // A result word is held at the port, and ready rises at edge n, so it stays offered through the entry.
       wait (ofm_received >= ofm_base[1] / 2);
       stall_pct = 100;
@@ -660,6 +674,14 @@ module npu_tb;
       #(core_period_ns * 0.2);
       stall_pct = 0;
       #(core_period_ns * 0.1);
+    end else if (phase == RESET_IN_FULL_OUTPUT) begin
+      // A result word is held at the port for OUTPUT_FULL_EDGES edges, and ready stays low through the entry.
+      wait (ofm_received >= ofm_base[1] / 2);
+      stall_pct = 100;
+      do @(posedge stream_clk); while (!(ofm_out_valid && !ofm_out_ready));
+      repeat (OUTPUT_FULL_EDGES) @(posedge stream_clk);
+      if (!(ofm_out_valid && !ofm_out_ready)) fail("the result word was not held for the whole stall");
+      #(core_period_ns * 0.3);
     end else begin
       wait (wgt_sent >= wgt_base[1] / 2);
       @(posedge stream_clk);
@@ -668,7 +690,7 @@ module npu_tb;
     $display("core reset at %0.1f ns: %0d ifm, %0d wgt, %0d ofm words taken, valid %b %b %b", $realtime, ifm_sent,
              wgt_sent, ofm_received, ifm_in_valid, wgt_in_valid, ofm_out_valid);
     rst_n = 1'b0;
-    repeat (3) @(posedge stream_clk);
+    repeat ((phase == RESET_IN_FULL_OUTPUT) ? STALL_IN_RESET_EDGES : 3) @(posedge stream_clk);
     stall_pct = 0;
     rewind_streams(0);
     axi_read(REG_STATUS, status);
@@ -704,11 +726,13 @@ module npu_tb;
   task automatic test_reset_core();
     open_streams(20, 50);
     program_layer(0);
-    core_reset_in_traffic(1'b0);
+    core_reset_in_traffic(RESET_IN_INPUT);
     ifm_gap_pct = 20;
     wgt_gap_pct = 20;
     stall_pct = 50;
-    core_reset_in_traffic(1'b1);
+    core_reset_in_traffic(RESET_IN_OUTPUT);
+    stall_pct = 20;
+    core_reset_in_traffic(RESET_IN_FULL_OUTPUT);
     stall_pct = 20;
     run_layer(0, 1'b0);
   endtask
