@@ -21,6 +21,13 @@ slew at six tile inputs (0.067 ns against 0.05 ns) and on LVS, where 128 groups 
 through the tile's shared ties, both in `signoff/pending`, and on the mutants, 25 of 30 against 26. `make
 flat-timing` times every endpoint of both levels and passes.
 
+The top's bench run `reset_core` now also resets the core with the result port stalled and the egress full, so an
+egress that keeps its reserved output space through a reset fails it (commit 80c7669, run bench-reset-full-egress).
+With that bench both levels were built again from the committed files in an empty build folder: the tile gave
+`SIGNOFF PASS npu_tile: 29 passed`, its figures as recorded, and the top the slack, gate simulation and open items
+above; the top's run that judged the new bench before the tile's own run failed the levels check for that
+reason (run bench-reset-full-egress).
+
 ## Targets and measured results
 
 Release 1.0 figures come from run route-top-tenth (tile as in route-tile-pes3-140) at commits 0c85a25, 2cafae3 and
