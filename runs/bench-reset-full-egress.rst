@@ -88,5 +88,18 @@ The tile's run on the rebuilt GDS, ``signoff run signoff/npu_tile.toml -j 14`` (
 npu_tile: 29 passed``; its record check compared the 20 figures of ``runs/signoff.csv`` and passed (41.134 mW at
 SS, 45,945 synthesized cells, as in run route-tile-clones). The tile's bench is not changed.
 
+The top's run again, the same command after the tile's (35 minutes), gave ``SIGNOFF OPEN npu_top: 26 passed;
+open: mutants, lvs, electrical``, as run route-top-port-hold did: levels passed, bench 16 of 16, gate simulation
+24 of 24, slack 42 of 42 with the figures above, 338.2 mW for the whole block, and the open items of
+``signoff/pending`` with their figures. Its ``--record`` wrote the same 19 figures that ``runs/signoff.csv``
+already held, so the file is unchanged.
+
 Not run: ``make flat-timing`` and the project's other layout checks on the rebuilt databases (the rebuilt top has run
 route-top-port-hold's cell count, slacks and port hold repair), ``make handoff``, ``make check-views``.
+
+Weakness
+--------
+
+No port shows that the egress is full at the third reset. The 200-edge stall fills it in the bench's small case,
+where it was read with the print, but a later change to the bench's case or to the drain's rate could leave the
+run passing with less reserved and no longer catching a count kept through the reset.

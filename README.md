@@ -23,10 +23,9 @@ flat-timing` times every endpoint of both levels and passes.
 
 The top's bench run `reset_core` now also resets the core with the result port stalled and the egress full, so an
 egress that keeps its reserved output space through a reset fails it (commit 80c7669, run bench-reset-full-egress).
-With that bench both levels were built again from the committed files in an empty build folder: the tile gave
-`SIGNOFF PASS npu_tile: 29 passed`, its figures as recorded, and the top the slack, gate simulation and open items
-above; the top's run that judged the new bench before the tile's own run failed the levels check for that
-reason (run bench-reset-full-egress).
+With that bench both levels were built again from the committed files in an empty build folder and signed off
+again: `SIGNOFF PASS npu_tile: 29 passed` and `SIGNOFF OPEN npu_top: 26 passed; open: mutants, lvs, electrical`,
+with the figures above (gate simulation of every bench run on both netlists passed).
 
 ## Targets and measured results
 
