@@ -98,7 +98,7 @@ It runs `signoff lock`, the project's own check self-tests (floorplan, SLVT shar
 timing), the unit benches, the white-box broadcast and four-state reset simulations, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the tile through global placement with its floorplan and scan
 targets, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The simulations and the
-layout steps run in two lanes side by side; a fresh clone of commit 4c9a68f passed all 16 steps in about 19
+layout steps run in two lanes side by side; a fresh clone of commit 77e89e9 passed all 16 steps in about 21
 minutes on this machine at `THREADS=6`, with an empty environment but for `PATH` and `HOME`; commit 924bdf7 passed them in 17 minutes at `THREADS=4` on an idle machine.
 
 `make signoff` builds both levels from a clean checkout to GDS (the routed tile and its views, then the top against
